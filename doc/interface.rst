@@ -318,10 +318,10 @@ a crossing through a two-flop synchronizer in that side's clock, and is
 applied there as a synchronous clear, so that a reset of one domain never
 stops a register in the other domain in the middle of a cycle. The minimum
 lengths cover the release synchronizer, that two-flop synchronizer and one
-more cycle of the slowest clock that the reset must reach (three
-``cfg_clk`` cycles for ``rst_n``, two ``cfg_clk`` cycles and three ``clk``
-cycles for ``cfg_rst_n``, six ``clk`` cycles for ``trst_n``, each
-rounded up).
+more cycle of the slowest clock that the reset must reach. That is three
+``cfg_clk`` cycles (60 ns) for ``rst_n``, the longer of two ``cfg_clk``
+cycles (40 ns) and three ``clk`` cycles for ``cfg_rst_n``, and six ``clk``
+cycles (45 ns) for ``trst_n``, each rounded up.
 
 No port accepts a transfer while the logic behind it is in reset.
 ``cfg_ack`` stays low while ``rst_n`` or ``cfg_rst_n`` is asserted and

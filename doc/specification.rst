@@ -130,7 +130,7 @@ B = Y(c+ix+1, l+iy), C = Y(c+ix, l+iy+1) and D = Y(c+ix+1, l+iy+1):
 Matching
 ~~~~~~~~
 
-The SAD of a candidate is the sum over the 64 pixels of |p - Yc|, where Yc
+The SAD of a candidate is the sum over the 64 pixels of \|p - Yc\|, where Yc
 is the current pixel's luma. A pixel on a line l >= H adds 0. The SAD fits
 in 14 bits.
 
@@ -162,7 +162,7 @@ Blend
 For every pixel of the block, with the current luma Yc and chroma Uc:
 
 | e = min(block error / 64, 15)
-| d = min(|p - Yc| / 4, 15)
+| d = min(\|p - Yc\| / 4, 15)
 | w = min(weight[min(e + d, 15)], 16)
 | Y = (Yc (16 - w) + p w + 8) / 16
 | U = (Uc (16 - w) + q w + 8) / 16
@@ -294,8 +294,8 @@ registered next to the macro pins and nothing else is done in that cycle.
    * - E8
      - First read data of the L candidate
 
-The ``LOOP`` register records the longest loop seen. The sustained
-workload, with streams that never stall, gives 88 cycles a block.
+The ``LOOP`` register records the longest loop seen. With streams that
+never stall, a block takes at most 88 cycles.
 
 Current buffer and blend
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -347,7 +347,7 @@ uncertainty is 225 ps for setup and 50 ps for hold.
    * - bist
      - test_mode = 0, scan_en = 0, BIST enable = 1
    * - tap
-     - test_mode = 0, scan_en = 0
+     - test_mode = 0, scan_en = 0, BIST start and BIST enable left free
 
 The resets, their minimum lengths and what each clears are given in the
 interface document.
@@ -370,3 +370,236 @@ window banks it writes through port B and reads through port A. Read data
 is compared from the read data register, one cycle after capture, and each
 macro has a sticky fail bit. No macro is accessed in the cycle before or
 after a change of ``*_BIST_EN``. ``A_DLY`` and ``B_DLY`` are tied to 1.
+
+Sizes and margins
+-----------------
+
+Window size
+~~~~~~~~~~~
+
+A block covers 8 lines, a vector moves it by up to 11 lines up or down,
+and the vertical interpolation needs one more line. A block row therefore
+reads 8 + 2 x 11 + 1 = 31 lines (8r-11 to 8r+19), and a strip of 32
+lines (8r-12 to 8r+19) holds them with one line to spare.
+
+Horizontally, the samples that carry weight during the period of block b
+span 112 columns. The leftmost is column 8b-56, which the compensated
+read of block b-1 needs at a vector of -48 pixels, and the rightmost is
+column 8b+55, which a candidate of block b needs just below +48 pixels.
+These columns are strips b-7 to b+6. A line read returns 16 pixels from
+the word of its first column, so a candidate at +42 pixels or more also
+reads into strip b+7, and that strip must be in place for the whole
+period. Strip b+8 is written during the period. The ring therefore needs
+14 + 1 + 1 = 16 strips of 8 columns, which is 128 columns or 64 word
+columns, eight words in each of the eight banks. With 32 lines of eight
+words a bank holds 256 words, its full depth. If you widen the vector
+range, the window no longer fits in the banks, because every slot and
+every word is in use.
+
+Strip ring
+~~~~~~~~~~
+
+Each strip of a row passes through the ring as below. A slot is
+rewritten only after its strip has been released, and a block starts its
+last candidate only when the next block's strips are in place, so no
+read sees a strip that is only partly written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event for strip k
+     - When
+   * - Slot free
+     - Strip k-16 is released, at the end of the compensated read of
+       block k-10 in the period of block k-9
+   * - Written
+     - 64 ``ref_*`` beats from then on, during the period of block k-8 at
+       the latest
+   * - In place
+     - Before block k-8 starts its last candidate
+   * - First read
+     - Candidates of block k-7
+   * - Last read
+     - Compensated read of block k+6, in the period of block k+7
+   * - Released
+     - At the end of that compensated read, or for the last six strips of
+       a row at the end of the compensated read of the row's last block
+
+At a row change the strips W to W+7 do not exist, and blocks W-8 to W-1
+write strips 0 to 7 of the next row instead. Since W is a multiple of 16
+they go into slots 0 to 7, which strips W-16 to W-9 have released. Block
+0 of the next row waits for all eight, and its strips 8 onwards follow
+the table again in the slots of the row's last eight strips. The first
+row of a field starts the same way, with strips 0 to 7 in place before
+block (0, 0).
+
+Block period
+~~~~~~~~~~~~
+
+A block reads 8 x 9 = 72 candidate lines and 9 compensated lines, and
+the decision loop adds 7 cycles from the address of the last candidate
+line (E0) to the address of the next block's first L line (E7). A block
+needs at most 72 + 9 + 7 = 88 of its 128 cycles, which leaves 40 cycles
+for stream stalls. Port B writes a strip of 64 beats in each period, so
+the reference stream needs half of it.
+
+The period of 128 cycles covers the fastest format. A 1080i60 field has
+1920 / 8 = 240 blocks a row and ceil(540 / 8) = 68 block rows, which
+makes 240 x 68 x 60 = 979,200 blocks a second. At 133.33 MHz that is
+136 cycles a block, so the period keeps 8 cycles (6%) in hand. A 720p60
+frame needs 160 x 90 x 60 = 864,000 blocks a second, or 154 cycles a
+block. At the 1080i60 rate the sequencer idles about 48 cycles in every
+block, and the start rule for the last candidate keeps all of that
+waiting outside the decision loop.
+
+Decision loop margin
+~~~~~~~~~~~~~~~~~~~~
+
+The loop of 8 cycles has one register stage for each of the edges E1 to
+E8, and its first stage does nothing but register the read data. The
+bank's read access is 5.25 ns at the slow corner with the lightest load
+in its Liberty model. The 7.5 ns period less the 225 ps setup
+uncertainty leaves 7.275 ns, and the 5% derate for on-chip variation
+raises the access to 5.51 ns. That leaves about 1.76 ns for the setup of
+the read data register and the clock skew between the bank and that
+register. A wire of up to 800 um to the central column would take much
+of that time at the slow corner, so the register is placed at the bank
+pins, and the wire and the column select take the next cycle (E2). You
+must keep every other function out of that first stage.
+
+Buffers
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Buffer
+     - Size
+     - Reason
+   * - Current buffer
+     - 3 blocks of 64 pixels x 16 bits, 3 x 1024 bits
+     - Blocks x+1 (filling from ``cur_*``), x (matched) and x-1 (blended)
+       are live in the period of block x
+   * - Compensated block buffer
+     - 1 block of 64 pixels x 16 bits
+     - Filled by the compensated read of block x-1 and emptied by its
+       blend in the same period
+   * - ``vout_*`` buffer
+     - 2-beat skid buffer and a packing register, 5 vectors
+     - Every output comes from a flip-flop, and a beat carries two vectors
+
+The blend of block x-1 runs after the compensated read, which follows
+the L candidate of block x. With ``cur_*`` never stalling, the 16 beats
+of block x+1 arrive early in the same period, so two current buffers
+would let block x+1 overwrite block x-1 before its blend.
+
+The blend takes 64 / ``BLEND_LANES`` cycles (32 at two lanes, 8 at
+eight), well inside the period, and the next compensated read comes one
+period later, so one compensated block buffer is enough. Only an
+``out_*`` stall can hold the blend longer, and the compensated read then
+waits after the decision loop has ended.
+
+Each block adds one winner to the ``vout_*`` buffer, so a ``vout_ready``
+stall fills its five places in five blocks, about 680 cycles at the
+1080i60 rate. Once the winner is known at E6 it goes to the ``vout_*``
+buffer, the upper-row vector memory and the next L address together. If
+the buffer were full at that point, the winner would be lost and every
+later vector on ``vout_*`` would shift, or the loop would wait past 8
+cycles. This is why the sequencer reserves a place for the winner before
+it starts the last candidate, and why a long ``vout_ready`` stall holds
+the block before E0.
+
+Outline
+~~~~~~~
+
+The cells are estimated at 0.65 mm2 (about 31,000 cells after scan
+replacement). The macros take 8 x 702.83 x 136.97 um2 + 3 x 236.80 x
+118.78 um2 = 0.855 mm2. At the specification's utilization of 54% the
+core needs (0.65 + 0.855) / 0.54 = 2.79 mm2, which at 1.6:1 is about
+2,110 um by 1,320 um with the long edges north and south. These are
+estimates made before synthesis. When you fix the outline at RTL freeze,
+size it from the synthesized, scan-replaced cell area, and it then joins
+the sign-off limits.
+
+Floorplan
+~~~~~~~~~
+
+::
+
+                 north edge: vin vout cur clk rst_n out ref
+   +--------------------------------------------------------------------+
+   | TAP, cfg | candidate,         | current buffer, | blend, output,   |
+   |          | vector I/O, regs   | address gen     | reference write  |
+   +----------+---------+----------+                 +------------------+
+   | vec0     vec1     vec2 (pins north)             |                  |
+   +-------------------------------+                 +------------------+
+   | bank 6          (pins south)  |                 | bank 7           |
+   |   channel CD                  |  central column |   channel CD     |
+   | bank 4          (pins north)  |  match unit,    | bank 5           |
+   | bank 2          (pins south)  |  decision unit, | bank 3           |
+   |   channel AB                  |  sequencer,     |   channel AB     |
+   | bank 0          (pins north)  |  BIST control   | bank 1           |
+   +--------------------------------------------------------------------+
+                                south edge
+
+The eight banks stand in a west and an east column of four, flush with
+the west, east and south core edges. A bank is 702.83 um by 136.97 um
+with its pins on one long edge, so the banks are paired with their pins
+facing each other across a channel of about 100 um (banks 0 and 2, 4 and
+6 in the west, 1 and 3, 5 and 7 in the east). Each channel holds the read
+data registers, write data registers and BIST collars of its four banks
+next to their pins. A column is 4 x 136.97 + 2 x 100 = 748 um high, plus
+the small gaps between the backs of the macros.
+
+The two bank columns take 2 x 702.83 = 1,406 um of the 2,110 um width.
+The central column of about 700 um between them holds the match unit,
+the decision unit, the sequencer and the BIST controller, and both
+channels open into it. The farthest read data bit is about 800 um from
+the column select.
+
+The three vector memories (236.80 um by 118.78 um) stand in a row above
+the west bank column with their pins facing north, next to the candidate
+unit. The row is 3 x 236.80 = 710.4 um wide, more than the 702.83 um of
+a bank, so with its gaps it overhangs the central column by about 20 um.
+Kept inside the bank column, the memories would overlap.
+
+The north band of about 430 um holds the stream buffers, the current
+buffer, the blend unit and the registers, with the TAP and the register
+port front end at the west edge. The north edge leaves about 7.9 um for
+each of the 268 stream pins, and the west edge above the vector memories
+about 4.3 um for each of the 99 west pins. Their order and layers are given in the
+Samarinda-MAR integration notes, section Pins. Signals route on Metal1 to
+Metal5, and over the macros, which block Metal1 to Metal4, only Metal5 is
+free for signals.
+
+Clock tree
+~~~~~~~~~~
+
+In the arbiter's pin order ``clk`` is the 135th of the 268 north pins, so
+the clock enters at the middle of the north edge. The trunk runs down the
+central column and branches west and east into channels AB and CD to
+the bank clock pins. The vector memories face north, so their clock pins
+are reached from the north band. There are 38 macro clock pins, four on
+each bank (``A_CLK``, ``B_CLK``, ``A_BIST_CLK``, ``B_BIST_CLK``) and two
+on each vector memory, all near the middle of the pin edge. The macros
+are on the ungated part of the tree. The longest route runs about 1,130 um down the
+column and 700 um along a channel.
+
+The specification's limits for ``clk`` are an insertion delay of at most
+3.0 ns and a skew within 0.6 ns, over every ``clk`` sink including the
+macro clock pins, in every mode at the slow and fast corners.
+
+Stream port clock arrival
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The budgets of the stream ports are counted from this block's mean
+``clk`` arrival, while the arbiter and the deinterlacer launch and
+capture on their own trees. The chip therefore builds the trees of the
+arbiter, this block and the deinterlacer to one common insertion target
+of 2.7 ns at the slow corner. At every register on a stream port path of
+this block, ``clk`` must arrive within 0.3 ns of that target (2.4 ns to
+3.0 ns), which stays inside the 3.0 ns limit. If this tree were much
+shorter than the arbiter's, its input registers would capture early and
+the difference would come out of the input budget. If it were much
+longer, the difference would come out of the hold margin of the beats
+that the arbiter launches into the block.
