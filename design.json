@@ -24,19 +24,49 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 7.5, "target_ns": 7.5},
-    {"port": "cfg_clk", "period_ns": 20.0, "target_ns": 20.0},
-    {"port": "tck", "period_ns": 50.0, "target_ns": 50.0}
+    {
+      "port": "clk",
+      "period_ns": 7.5,
+      "target_ns": 7.5
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    },
+    {
+      "port": "tck",
+      "period_ns": 50.0,
+      "target_ns": 50.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "cfg_rst_n", "active": "low", "sync": false},
-    {"port": "trst_n", "active": "low", "sync": false}
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "trst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "smar_tb",
-    "files": ["model/smar_model.sv", "tb/smar_tb.sv"],
-    "inc": [],
+    "files": [
+      "model/smar_model.sv",
+      "tb/smar_tb_pkg.sv",
+      "tb/smar_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
@@ -56,12 +86,23 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/smar_model.sv",
-  "macros": ["RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_1P_256x16_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_256x16_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
   "flow": {
     "config": "flow/config.mk",
-    "sdc": ["constraints/smar_func.sdc"]
+    "sdc": [
+      "constraints/smar_func.sdc"
+    ]
   },
-  "goal": {"figure": "bench_cycles_per_block", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "goal": {
+    "figure": "bench_cycles_per_block",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -324,8 +324,11 @@ cycles (40 ns) and three ``clk`` cycles for ``cfg_rst_n``, and six ``clk``
 cycles (45 ns) for ``trst_n``, each rounded up.
 
 No port accepts a transfer while the logic behind it is in reset.
-``cfg_ack`` stays low while ``rst_n`` or ``cfg_rst_n`` is asserted and
-until both of their clears have been released. A request that is held
+``cfg_ack`` stays low while ``cfg_rst_n`` is asserted, and from the third
+``cfg_clk`` edge after ``rst_n`` asserts, until both clears have been
+released. Within those first three edges an access that the ``clk`` side
+completed before ``rst_n`` asserted can still be acknowledged, because
+the clear reaches the ``cfg_clk`` side through a synchronizer. A request that is held
 high through a reset is served after it, so a write can then take effect
 once more. A request that was acknowledged before the reset is complete.
 
@@ -387,7 +390,13 @@ the next block boundary of the sequencer, waits until no macro is
 accessed, and the BIST controller clears the status and runs March C- on
 all eleven macros at once: 10 operations a word over 256 addresses, about
 2,570 ``clk`` cycles. It then sets done and the fail bits. The status is
-kept until RUNBIST is loaded again or ``rst_n`` is asserted.
+kept until the next test starts or ``rst_n`` is asserted, so a status read
+between the Update-IR that loads RUNBIST again and the next entry to
+Run-Test/Idle still shows the previous result. A start that arrives while
+a test runs is ignored. ``rst_n`` during a test stops it at once, and
+because that reset is asynchronous the macros' rule on accesses around a
+``BIST_EN`` change cannot hold then. The memory contents are lost in any
+case.
 
 The March test overwrites every memory, so the field in progress and the
 reference window are lost. After a BIST you must assert ``rst_n`` before

@@ -1,0 +1,24 @@
+// Two-flop synchronizer
+
+module smar_sync #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  logic [WIDTH-1:0] stage_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_q <= '0;
+      q <= '0;
+    end else begin
+      stage_q <= d;
+      q <= stage_q;
+    end
+  end
+
+endmodule
