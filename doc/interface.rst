@@ -385,18 +385,20 @@ after Update-IR has loaded RUNBIST. Leaving Run-Test/Idle and entering it
 again, for example to read the status, does not start it again. Only a
 new Update-IR with RUNBIST arms the next start.
 
-When the test starts, the block stops taking and giving stream beats at
-the next block boundary of the sequencer, waits until no macro is
-accessed, and the BIST controller clears the status and runs March C- on
+When the test starts, the datapath stops every macro access at the next
+edge, and the BIST controller clears the status and runs March C- on
 all eleven macros at once: 10 operations a word over 256 addresses, about
-2,570 ``clk`` cycles. It then sets done and the fail bits. The status is
-kept until the next test starts or ``rst_n`` is asserted, so a status read
-between the Update-IR that loads RUNBIST again and the next entry to
-Run-Test/Idle still shows the previous result. A start that arrives while
-a test runs is ignored. ``rst_n`` during a test stops it at once, and
-because that reset is asynchronous the macros' rule on accesses around a
-``BIST_EN`` change cannot hold then. The memory contents are lost in any
-case.
+2,570 ``clk`` cycles. Beats already in the output buffers (up to two on
+``out_*`` and two on ``vout_*``) are still offered, and no further beat
+moves on any stream until ``rst_n``, except that a winner already in the
+decision pipeline can still add one vector to ``vout_*``. The controller
+then sets done and the fail bits. The status is kept until the next test
+starts or ``rst_n`` is asserted, so a status read between the Update-IR
+that loads RUNBIST again and the next entry to Run-Test/Idle still shows
+the previous result. A start that arrives while a test runs is ignored.
+``rst_n`` during a test stops it at once, and because that reset is
+asynchronous the macros' rule on accesses around a ``BIST_EN`` change
+cannot hold then. The memory contents are lost in any case.
 
 The March test overwrites every memory, so the field in progress and the
 reference window are lost. After a BIST you must assert ``rst_n`` before
@@ -433,7 +435,7 @@ Requests that meet
      - Never happens: the candidate unit gives each memory one access a
        cycle
    * - A BIST start during traffic
-     - The datapath stops at the next block boundary, every ``MEN`` and
+     - The datapath stops every macro access at once, every ``MEN`` and
        ``BIST_MEN`` is low for one cycle on each side of every ``BIST_EN``
        change, and the field in progress is lost
    * - A reset during a stream transfer

@@ -175,8 +175,7 @@ A field with no previous field
 
 A field that starts with NO_PREV set takes no ``ref_*`` and no ``vin_*``
 beats. Each block outputs its current pixels unchanged and the zero
-vector, and the window and vector memories are not read. The L and UR
-candidates of the next field read vectors that this field wrote, all zero.
+vector, and the window and vector memories are neither read nor written.
 
 Memories
 --------
@@ -243,8 +242,9 @@ Block schedule
 
 Port A of the banks reads one line a cycle. A block takes 8 candidates x 9
 lines = 72 reads, 9 for the compensated block of the previous block
-(right after the L candidate), and a decision-loop gap of 7 cycles, 88 of
-its 128 cycles. The other 40 cycles absorb stream stalls. Port B writes
+(right after the L candidate), and the decision loop leaves 6 cycles
+without a read, 87 of its 128 cycles. The other 41 cycles absorb stream
+stalls. Port B writes
 two words a ``ref_*`` beat, 64 beats a block.
 
 Block (x, r) waits, before its first read, for its current pixels, and at
@@ -295,7 +295,7 @@ registered next to the macro pins and nothing else is done in that cycle.
      - First read data of the L candidate
 
 The ``LOOP`` register records the longest loop seen. With streams that
-never stall, a block takes at most 88 cycles.
+never stall, a block takes 87 cycles.
 
 Current buffer and blend
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -437,10 +437,10 @@ Block period
 ~~~~~~~~~~~~
 
 A block reads 8 x 9 = 72 candidate lines and 9 compensated lines, and
-the decision loop adds 7 cycles from the address of the last candidate
-line (E0) to the address of the next block's first L line (E7). A block
-needs at most 72 + 9 + 7 = 88 of its 128 cycles, which leaves 40 cycles
-for stream stalls. Port B writes a strip of 64 beats in each period, so
+the decision loop places the address of the next block's first L line
+(E7) 7 cycles after that of the last candidate line (E0), so 6 read
+cycles stay empty. A block needs 72 + 9 + 6 = 87 of its 128 cycles, which
+leaves 41 cycles for stream stalls. Port B writes a strip of 64 beats in each period, so
 the reference stream needs half of it.
 
 The period of 128 cycles covers the fastest format. A 1080i60 field has

@@ -351,6 +351,7 @@ module smar_candidate (
         vin_column <= 8'd0;
         vin_row_odd <= 1'b0;
       end else begin
+        // Row r+2 may overwrite position j of row r once T0 of block j-2 has read it, positions 0 and 1 at once
         if (block_begin & (block_column == 8'd0)) begin
           write_limit <= block_index + {7'd0, field_blocks, 1'b0} + 16'd2;
         end
@@ -549,7 +550,7 @@ module smar_candidate (
 
   // The reservation must leave the output buffer ready for every pushed beat
   property vout_space;
-    @(posedge clk) disable iff (!rst_n) vout_valid |-> vout_ready;
+    @(posedge clk) vout_valid |-> vout_ready;
   endproperty
 
   assert property (vout_space);

@@ -680,6 +680,8 @@ module smar_sequencer (
         if ((current.group == 4'd7) & ~column_last) begin
           loop_wait <= 1'b1;
         end
+        // The compensated read of block x-1 frees strip x-7, so strips up to index m+9 may be written.
+        // After the row's last block every strip of the row is free, up to row end plus 16.
         if ((current.group == COMP_GROUP) & ~current_end & (block_column >= 8'd7)) begin
           release_limit <= {1'b0, block_index} + 16'd10;
         end
