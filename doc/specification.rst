@@ -303,8 +303,12 @@ Current buffer and blend
 Three block buffers of current pixels are used in rotation: one fills
 from ``cur_*``, one is matched and one is blended. The blend of block x-1
 runs in block x's period, from the compensated block buffer, at
-``BLEND_LANES`` pixels a cycle (2 to 8, default 4), and packs four pixels
-a beat into ``out_*``.
+``BLEND_LANES`` pixels a cycle, and packs four pixels a beat into
+``out_*``. ``BLEND_LANES`` is the sizing parameter, 2 to 8. It is set to 2,
+because that comes nearest the planned 31,000 cells at the first
+synthesis, and the block period of 87 cycles is the same at every value.
+Lanes beyond four gain nothing, since ``out_*`` moves one beat of four
+pixels a cycle.
 
 Clocks, resets and modes
 ------------------------

@@ -1,7 +1,7 @@
 // Samarinda-MAR top
 
 module smar #(
-  parameter int BLEND_LANES = 4
+  parameter int BLEND_LANES = 2
 ) (
   // video clock and reset
   input  logic        clk,

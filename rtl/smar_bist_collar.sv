@@ -26,16 +26,21 @@ module smar_bist_collar #(
   logic expect_delay_q;
   logic expect_check_q;
 
+  // The enable has no asynchronous reset, so that rst_n during a March test
+  // drops it only at the next clk edge. The access flops below clear at once,
+  // which keeps the macro free of accesses on both sides of the change.
+  always_ff @(posedge clk) begin
+    macro_bist_en <= bist_enable;
+  end
+
   // register the broadcast next to the macro
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      macro_bist_en <= 1'b0;
       macro_bist_read <= 1'b0;
       macro_bist_write <= 1'b0;
       macro_bist_address <= '0;
       data_q <= 1'b0;
     end else begin
-      macro_bist_en <= bist_enable;
       macro_bist_read <= bist_read;
       macro_bist_write <= bist_write;
       macro_bist_address <= bist_address;

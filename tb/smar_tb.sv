@@ -85,7 +85,6 @@ module smar_tb;
 
   // Start the three clocks at unrelated phases, so that no edges of two clocks coincide.
   initial begin
-    if (!$value$plusargs("period_ns=%f", clk_period_ns)) clk_period_ns = 7.5;
     #2.1;
     forever #(clk_period_ns / 2.0) clk = ~clk;
   end
@@ -145,12 +144,11 @@ module smar_tb;
 
   // run one test
   initial begin
-    process main_process;
     if ($value$plusargs("error_limit=%d", error_limit)) $display("error limit %0d", error_limit);
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    main_process = process::self();
-    main_process.srandom(seed);
+    if (!$value$plusargs("period_ns=%f", clk_period_ns)) clk_period_ns = 7.5;
+    void'($urandom(seed));
     $display("test %s seed %0d clk period %0.3f ns", test_name, seed, clk_period_ns);
     start_up();
     case (test_name)

@@ -17,6 +17,7 @@
     content_t content;
     content.offset_x = offset_x;
     content.offset_y = offset_y;
+    content.row_shift = '{default: 0.0};
     content.noise = noise;
     content.pattern = pattern;
     return content;
@@ -139,6 +140,11 @@
       weights[n] = {3'h0, 5'($urandom_range(20)), 3'h0, 5'($urandom_range(20)), 3'h0, 5'($urandom_range(20)), 3'h0, 5'($urandom_range(20))};
     configure_weights(weights);
   endtask
+
+  // minimum reset lengths
+  localparam real RST_N_MINIMUM_NS = 80.0;
+  localparam real CFG_RST_N_MINIMUM_NS = 40.0;
+  localparam real TRST_N_MINIMUM_NS = 50.0;
 
   // resets
   task automatic assert_rst_n();

@@ -29,6 +29,7 @@ package smar_tb_pkg;
   typedef struct {
     real offset_x;
     real offset_y;
+    real row_shift [8];
     int noise;
     int pattern;
   } content_t;
@@ -78,7 +79,8 @@ package smar_tb_pkg;
     picture = new[padded_lines * columns];
     for (int l = 0; l < padded_lines; l++) begin
       for (int c = 0; c < columns; c++) begin
-        if (l < lines) picture[l * columns + c] = noisy(texture_pixel(c + content.offset_x, l + content.offset_y, c, content.pattern), content.noise);
+        if (l < lines) picture[l * columns + c] = noisy(texture_pixel(c + content.offset_x + content.row_shift[(l / 8) % 8],
+                                                                      l + content.offset_y, c, content.pattern), content.noise);
         else picture[l * columns + c] = 16'($urandom);
       end
     end

@@ -20,7 +20,7 @@
 
   // progress
   longint cycle = 0;
-  longint last_beat_cycle = 0;
+  longint beats_moved [5] = '{default: 0};
   int release_cycles = 0;
   int fields_started = 0;
   int field_count = 0;
@@ -177,8 +177,9 @@
                              cur_ready, ref_ready, vin_ready, out_valid, vout_valid));
     if ((!rst_n || release_cycles <= 2) && (cur_ready !== 1'b0 || ref_ready !== 1'b0 || vin_ready !== 1'b0 ||
                                             out_valid !== 1'b0 || vout_valid !== 1'b0))
-      report_error($sformatf("ready or valid high %0d clk cycles after rst_n released (cur %b ref %b vin %b out %b vout %b)",
-                             release_cycles, cur_ready, ref_ready, vin_ready, out_valid, vout_valid));
+      report_error($sformatf("ready or valid high %s (cur %b ref %b vin %b out %b vout %b)",
+                             rst_n ? $sformatf("%0d clk cycles after rst_n released", release_cycles) : "while rst_n is asserted",
+                             cur_ready, ref_ready, vin_ready, out_valid, vout_valid));
   endfunction
 
   // Check that an output beat that did not move is held, with its data, at the next edge.
@@ -210,9 +211,11 @@
     if (cur_valid && cur_ready) take_cur();
     if (ref_valid && ref_ready) take_ref();
     if (vin_valid && vin_ready) take_vin();
-    if ((out_valid && out_ready) || (vout_valid && vout_ready) || (cur_valid && cur_ready) ||
-        (ref_valid && ref_ready) || (vin_valid && vin_ready))
-      last_beat_cycle = cycle;
+    beats_moved[0] += longint'(cur_valid && cur_ready);
+    beats_moved[1] += longint'(ref_valid && ref_ready);
+    beats_moved[2] += longint'(vin_valid && vin_ready);
+    beats_moved[3] += longint'(out_valid && out_ready);
+    beats_moved[4] += longint'(vout_valid && vout_ready);
 
     // offer the next input beats, holding a beat that has not moved
     if (!(cur_valid && !cur_ready) || cur_flush_seen != flush_count) begin

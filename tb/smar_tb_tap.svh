@@ -100,9 +100,10 @@
     tap_moves(16'b0, 1);
   endtask
 
-  // Shift count bits through the selected register from Run-Test/Idle or an Update state.
+  // Shift count bits through the selected register from Run-Test/Idle or an Update state, with an optional
+  // pause through Exit1, Pause and Exit2 after the first pause_at bits.
   task automatic tap_shift(input bit instruction_register, input int count, input logic [63:0] data_in,
-                           output logic [63:0] data_out, input bit end_in_idle = 1'b1);
+                           output logic [63:0] data_out, input bit end_in_idle = 1'b1, input int pause_at = 0);
     bit bit_out;
     wait (!tap_busy);
     tap_busy = 1'b1;
@@ -112,8 +113,9 @@
     else tap_moves(16'b001, 3);
     data_out = '0;
     for (int i = 0; i < count; i++) begin
-      tap_step(i == count - 1, data_in[i], bit_out);
+      tap_step(i == count - 1 || i == pause_at - 1, data_in[i], bit_out);
       data_out[i] = bit_out;
+      if (i == pause_at - 1) tap_moves(16'b0100, 4);
     end
     tap_moves(end_in_idle ? 16'b01 : 16'b1, end_in_idle ? 2 : 1);
     tap_busy = 1'b0;

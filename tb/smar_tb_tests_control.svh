@@ -28,13 +28,12 @@
         register_check(a[7:0], shadow[a]);
       end
 
-    // Write every unmapped address, and check that no register changed.
+    // Write and read every unmapped address, and check that no register changed.
     $display("registers: unmapped addresses");
     for (int a = REGISTER_COUNT; a < 256; a++) begin
       register_write(a[7:0], 32'hFFFF_FFFF);
-      if (a % 16 == 5) register_check(a[7:0], 32'h0);
+      register_check(a[7:0], 32'h0);
     end
-    register_check(8'hFF, 32'h0);
     register_check_all();
 
     // no previous field, NO_PREV clearing itself and STATUS
@@ -90,27 +89,28 @@
   endtask
 
   // Poll the BIST status until done, through Capture-DR, Shift-DR and Update-DR back to Run-Test/Idle.
-  task automatic poll_bist(longint start_cycle, bit check_quiet);
+  task automatic poll_bist(longint start_cycle);
     logic [11:0] status;
-    longint beats_before;
+    longint poll_cycle;
     int running_polls;
     int done_polls;
     running_polls = 0;
     done_polls = 0;
     while (done_polls < 4) begin
-      beats_before = last_beat_cycle;
+      poll_cycle = cycle;
       tap_read_status(status);
       if (!status[0]) begin
         if (done_polls != 0) report_error("BIST done dropped again: the test restarted");
-        if (check_quiet && beats_before > start_cycle + 400)
-          report_error($sformatf("stream beat at cycle %0d during the March test started at cycle %0d", beats_before, start_cycle));
         running_polls++;
-        if (cycle - start_cycle > 8000) begin
-          report_error("BIST not done 8000 clk cycles after its start");
+        if (cycle - start_cycle > 3600) begin
+          report_error("BIST not done 3600 clk cycles after its start");
           return;
         end
       end
       else begin
+        // March C- takes ten operations on each of 256 addresses, so done cannot come sooner.
+        // The status is captured within four tck cycles (27 clk cycles) of the poll's start.
+        if (poll_cycle + 30 < start_cycle + 2560) report_error($sformatf("BIST done %0d clk cycles after its start", poll_cycle - start_cycle));
         if (done_polls == 0) $display("[%0t] BIST done within %0d clk cycles of its start", $time, cycle - start_cycle);
         check_equal("BIST fail bits", status[11:1], 11'h0);
         done_polls++;
@@ -119,8 +119,17 @@
     if (running_polls == 0) report_error("BIST status showed done at once: the test did not run");
   endtask
 
+  // Load RUNBIST and read the status on the way to Run-Test/Idle, where the next test starts.
+  task automatic reload_and_read_status(output logic [11:0] status);
+    logic [63:0] data_out;
+    tap_load_instruction(INSTRUCTION_RUNBIST, 1'b0);
+    tap_shift(1'b0, 12, 64'h0, data_out);
+    status = data_out[11:0];
+  endtask
+
   task automatic test_bist();
     longint start_cycle;
+    longint moved_at_start [5];
     logic [11:0] status;
     watchdog_ns = 3_000_000;
     configure_field(32, 16);
@@ -134,9 +143,37 @@
     video_checking = 1'b0;
     tap_load_instruction(INSTRUCTION_RUNBIST);
     start_cycle = cycle;
-    poll_bist(start_cycle, 1'b1);
 
-    // Reset, then check the cleared status and a clean field.
+    // Allow 16 clk cycles for the start to cross from tck, then only buffered output beats may move.
+    repeat (16) @(posedge clk);
+    #1;
+    moved_at_start = beats_moved;
+    poll_bist(start_cycle);
+    if (beats_moved[0] != moved_at_start[0] || beats_moved[1] != moved_at_start[1] || beats_moved[2] != moved_at_start[2] ||
+        beats_moved[3] > moved_at_start[3] + 2 || beats_moved[4] > moved_at_start[4] + 3)
+      report_error($sformatf("beats moved during the March test: cur %0d ref %0d vin %0d out %0d vout %0d",
+                             beats_moved[0] - moved_at_start[0], beats_moved[1] - moved_at_start[1],
+                             beats_moved[2] - moved_at_start[2], beats_moved[3] - moved_at_start[3],
+                             beats_moved[4] - moved_at_start[4]));
+
+    // The status is kept when RUNBIST is loaded again, and a second test starts.
+    reload_and_read_status(status);
+    check_equal("BIST status after RUNBIST loaded again", status, 12'h001);
+    repeat (500) @(posedge clk);
+    tap_read_status(status);
+    check_equal("BIST status while the second test runs", status, 12'h000);
+
+    // The second test goes on to its end through trst_n and keeps its status, then a third starts.
+    $display("[%0t] bist: trst_n during the second March test", $time);
+    pulse_trst_n(TRST_N_MINIMUM_NS);
+    repeat (3000) @(posedge clk);
+    tap_to_idle();
+    reload_and_read_status(status);
+    check_equal("BIST status after trst_n during the test", status, 12'h001);
+
+    // rst_n stops the third test at once and clears the status.
+    $display("[%0t] bist: rst_n during the third March test", $time);
+    repeat (500) @(posedge clk);
     pulse_rst_n(100.0);
     video_checking = 1'b1;
     repeat (10) @(posedge clk);
@@ -150,6 +187,7 @@
 
   task automatic test_tap();
     logic [63:0] data_out;
+    logic [63:0] pattern;
     logic [3:0] code;
     watchdog_ns = 4_000_000;
     configure_field(16, 16);
@@ -166,6 +204,17 @@
       if (expected_test_mode != (code == INSTRUCTION_SCAN)) report_error($sformatf("test mode model wrong for code %b", code));
       tap_check_length(1, $sformatf("instruction %b", code));
     end
+
+    // Pause in the middle of an instruction scan and of a data scan, and capture with no shift.
+    $display("tap: scans with a pause");
+    tap_shift(1'b1, 4, {60'h0, INSTRUCTION_SCAN}, data_out, 1'b1, 2);
+    check_equal("Capture-IR value across a pause", data_out[3:0], 4'b0001);
+    check_equal("instruction loaded across a pause", instruction, INSTRUCTION_SCAN);
+    pattern = {$urandom, $urandom};
+    tap_shift(1'b0, 40, pattern, data_out, 1'b1, 17);
+    check_equal("bypass across a pause", data_out[39:0], {pattern[38:0], 1'b0});
+    tap_moves(16'b0_1101, 5);
+    tap_load_instruction(INSTRUCTION_BYPASS);
 
     // An instruction scan with no shift cycle loads 0001, which is BYPASS.
     $display("tap: instruction scans without shift cycles");
@@ -208,7 +257,7 @@
     // Run the March test, then leave RUNBIST by Test-Logic-Reset.
     $display("tap: RUNBIST from Run-Test/Idle");
     tap_load_instruction(INSTRUCTION_RUNBIST);
-    poll_bist(cycle, 1'b0);
+    poll_bist(cycle);
     tap_reset_by_tms();
     tap_to_idle();
     tap_check_length(1, "after RUNBIST and five TMS=1");

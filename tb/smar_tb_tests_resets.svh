@@ -1,10 +1,5 @@
 // Reset tests
 
-  // minimum reset lengths
-  localparam real RST_N_MINIMUM_NS = 80.0;
-  localparam real CFG_RST_N_MINIMUM_NS = 40.0;
-  localparam real TRST_N_MINIMUM_NS = 50.0;
-
   task automatic wait_request_raised();
     if (cfg_req !== 1'b1) @(posedge cfg_req);
   endtask

@@ -23,7 +23,7 @@
     span = measured.block_out_cycle[measured.block_count() - 1] - measured.block_out_cycle[measured.blocks_per_row - 1];
     $display("FIGURE cycles_per_block %0d", (span + blocks / 2) / blocks);
     $display("workload: %0d blocks in %0d clk cycles, %0.2f cycles a block", blocks, span, real'(span) / blocks);
-    if (span > 128 * blocks) report_error($sformatf("%0d cycles for %0d blocks, more than 128 a block", span, blocks));
+    if ((span + blocks / 2) / blocks > 87) report_error($sformatf("%0d cycles for %0d blocks, more than 87 a block with no stream stalled", span, blocks));
   endtask
 
   // random stalls on every stream over several fields
@@ -78,6 +78,7 @@
   // vector limits, chroma at odd vectors, field edges and NO_PREV in the middle of a run
   task automatic test_edges();
     logic [15:0] vectors [];
+    content_t content;
     watchdog_ns = 6_000_000;
     configure_field(32, 24);
     queue_field(make_content(0.0, 0.0, 2, 3));
@@ -109,26 +110,33 @@
     configure_search(32'h1010_1010, 40, -20, 16);
     queue_field(make_content(0.0, 0.0, 0, 0));
 
-    // Inject previous-field vectors: the true motion beyond the range on even rows, random ones on odd rows,
-    // so that T0 wins on even rows, T1 on odd rows, and the zero rules show at the right and bottom edges.
+    // Move each pair of block rows by its own vector and inject it on the even rows, with random vectors
+    // on the odd rows. T0 then wins on even rows and T1 on odd rows, a previous-field vector overwritten
+    // too early changes the winner, and the zero rules show at the right and bottom edges.
     wait_field_start(last_queued);
     register_write(ADDRESS_CONTROL, 32'h1);
-    configure_field(32, 32);
+    configure_field(32, 48);
     queue_field(make_content(0.0, 0.0, 2, 4));
     wait_field_start(last_queued);
     configure_search(32'hFF00_FFFF, 0, 0, 255);
-    vectors = new[32 * 4];
-    foreach (vectors[b])
-      if ((b / 32) % 2 == 0) vectors[b] = vector_bits(255, 63);
+    content = make_content(0.0, 11.0, 2, 4);
+    content.row_shift = '{48.0, 5.5, 5.5, -6.25, -6.25, 48.0, 0.0, 0.0};
+    vectors = new[32 * 6];
+    foreach (vectors[b]) begin
+      int r;
+      r = b / 32;
+      if (r == 0) vectors[b] = vector_bits(255, 63);
+      else if (r % 2 == 0) vectors[b] = vector_bits(int'(4.0 * content.row_shift[r]), 44);
       else vectors[b] = vector_bits($urandom_range(511) - 256, $urandom_range(127) - 64);
+    end
     injected_vectors = vectors;
-    queue_field(make_content(48.0, 11.0, 2, 4));
+    queue_field(content);
     wait_video_done();
   endtask
 
   // a last block row half outside the field
   task automatic test_half_row();
-    watchdog_ns = 4_000_000;
+    watchdog_ns = 8_000_000;
     configure_field(16, 20);
     queue_field(make_content(0.0, 0.0, 3, 5));
     wait_field_start(last_queued);
@@ -146,5 +154,20 @@
     wait_field_start(last_queued);
     configure_search(32'hFFFF_FFFF, 2, 44, 0);
     queue_field(make_content(1.5, 23.0, 3, 5));
+
+    // the full 1080i height, 68 block rows with the last half outside
+    wait_field_start(last_queued);
+    register_write(ADDRESS_CONTROL, 32'h1);
+    configure_field(16, 540);
+    queue_field(make_content(0.0, 0.0, 3, 6));
+    wait_field_start(last_queued);
+    configure_search(32'h2010_0804, -5, 7, 12);
+    queue_field(make_content(-1.25, 1.75, 3, 6));
+
+    // H = 132, so that the lines past H that a downward vector reaches have bit 7 set
+    wait_field_start(last_queued);
+    configure_field(16, 132);
+    configure_search(32'hFFFF_FFFF, 3, 44, 0);
+    queue_field(make_content(-0.5, 12.75, 3, 6));
     wait_video_done();
   endtask
