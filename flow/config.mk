@@ -1,0 +1,64 @@
+# Samarinda-MAR flow settings
+
+export DESIGN_NAME = smar
+export DESIGN_NICKNAME = smar
+export PLATFORM = ihp-sg13g2
+
+SMAR_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
+
+# Run-to-run repeatability
+export NUM_CORES = 8
+export OR_SEED = 1
+export SYNTH_REPEATABLE_BUILD = 1
+
+# Sources and constraints
+export VERILOG_FILES ?= $(addprefix $(SMAR_ROOT)/,$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(SMAR_ROOT)/design.json))
+export SDC_FILE = $(SMAR_ROOT)/constraints/smar_func.sdc
+export SMAR_CONSTRAINTS = $(SMAR_ROOT)/constraints
+export SMAR_FLOW = 1
+
+# Macros
+export ADDITIONAL_LEFS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
+export ADDITIONAL_GDS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+export ADDITIONAL_TYP_LIBS = $(ADDITIONAL_LIBS)
+export ADDITIONAL_SLOW_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+
+# Corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export ABC_AREA = 1
+
+# The SDC sets its periods through variables, which the platform's search
+# for the clock period does not read.
+export ABC_CLOCK_PERIOD_IN_PS = 7500
+export REMOVE_ABC_BUFFERS = 1
+
+# Every flip-flop is mapped to the one type that scan replacement knows, and
+# the platform's dont-use list is repeated because this one replaces it.
+export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_1 sg13g2_dfrbp_2 \
+                        sg13g2_dfrbpq_2 sg13g2_sdfbbp_1 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_2
+
+# Floorplan
+# Until RTL freeze the core is the estimate of 2,110 by 1,320 um, here 4397
+# sites by 349 rows (2110.56 x 1319.22 um, 1.600:1), with margins of 40
+# sites and 5 rows.
+export DIE_AREA = 0 0 2148.96 1357.02
+export CORE_AREA = 19.2 18.9 2129.76 1338.12
+export MAKE_TRACKS = $(SMAR_ROOT)/flow/tracks.tcl
+export FASTROUTE_TCL = $(SMAR_ROOT)/flow/fastroute.tcl
+export MACRO_PLACEMENT_TCL = $(SMAR_ROOT)/flow/floorplan.tcl
+export PRE_PDN_TCL = $(SMAR_ROOT)/flow/scan.tcl
+export PDN_TCL = $(SMAR_ROOT)/flow/pdn.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# Placement
+export PLACE_DENSITY = 0.60

@@ -1,0 +1,103 @@
+include = "signoff/smar.limits.toml"
+design = "design.json"
+
+# -D layout=PATH judges another database, such as the placed one
+[vars]
+layout = "build/flow/results/ihp-sg13g2/smar/base/6_final.odb"
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/smar/base/1_2_yosys.v"
+odb = "$layout"
+gds = "build/flow/results/ihp-sg13g2/smar/base/6_final.gds"
+
+# Window banks and vector memories
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+# Modes, the functional one first
+[[mode]]
+name = "func"
+sdc = ["constraints/smar_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/smar_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/smar_capture.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/smar_bist.sdc"]
+
+[[mode]]
+name = "tap"
+sdc = ["constraints/smar_tap.sdc"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched after global placement and reach scan_in and scan_out only then"
+
+# The chip's TopMetal2 mesh feeds each rail through six via stacks onto the
+# TopMetal1 straps, three at the north edge and three at the south edge,
+# beside x = W/6, W/2 and 5W/6. The x values are the strap centres that
+# flow/pdn.tcl places there.
+[power]
+sources.VDD = [
+  ["TopMetal1", 374.95, 1336.0], ["TopMetal1", 1078.45, 1336.0], ["TopMetal1", 1781.95, 1336.0],
+  ["TopMetal1", 374.95, 21.0], ["TopMetal1", 1078.45, 21.0], ["TopMetal1", 1781.95, 21.0],
+]
+sources.VSS = [
+  ["TopMetal1", 366.95, 1336.0], ["TopMetal1", 1070.45, 1336.0], ["TopMetal1", 1773.95, 1336.0],
+  ["TopMetal1", 366.95, 21.0], ["TopMetal1", 1070.45, 21.0], ["TopMetal1", 1773.95, 21.0],
+]
+
+# Register handshake between cfg_clk and clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_port.request", "u_registers.acknowledge"]
+reason = "four-phase request and acknowledge, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_port.write", "u_cfg_port.address", "u_cfg_port.write_data", "u_registers.read_data"]
+reason = "the access and the read data are held while the other side takes them on the synchronized request or acknowledge"
+
+# BIST start and status between tck and clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.bist_start", "u_bist.done_q"]
+reason = "start and done are levels through two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bist.fail_status_q"]
+reason = "the fail bits are stable while done is high and are taken on the rising edge of the synchronized done"
+
+# Resets. In the test modes test_mode bypasses the reset synchronizers, so
+# those modes have an entry of their own ahead of the reset scheme.
+[[crossing]]
+scheme = "other"
+modes = ["shift", "capture"]
+from = ["rst_n", "cfg_rst_n", "trst_n"]
+reason = "test_mode bypasses the reset synchronizers and the tester drives every reset with the clocks stopped"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func", "bist", "tap"]
+from = ["u_clk_reset.release_q", "u_cfg_reset.release_q"]
+reason = "each domain's released reset enters the other domain through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func", "bist", "tap"]
+from = ["trst_n"]
+to = ["u_bist.u_trst_sync.stage_q"]
+reason = "the BIST sees the TAP's reset through a two-flop synchronizer in the clk domain"
