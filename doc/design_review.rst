@@ -11,8 +11,10 @@ The cover is the testbench run or flow step that must show the fix.
 Testbench runs are named by their ``test`` plusarg and run on the RTL and
 on the netlists. The decision loop figure is ``FIGURE
 decision_loop_cycles``, which every run that processes blocks prints from
-the ``LOOP`` register. A cover marked planned does not exist yet. No row
-is verified yet, and a row is closed only when its cover passes.
+the ``LOOP`` register. A cover marked planned does not exist yet. Every
+testbench run named here passes on the RTL, in signoff's bench check at
+commit 9778760, and prints a decision loop of 8. The netlist runs are not
+done yet. A row is closed only when all of its covers pass.
 
 First review
 ------------
@@ -113,7 +115,7 @@ First review
        bank column 702.83 um. Kept inside the column they overlap.
      - minor
      - The row overhangs the central column by about 20 um.
-     - The CI floorplan check (``scripts/check_floorplan``, planned) and
+     - The CI floorplan check (``scripts/check_floorplan.tcl``) and
        the sign-off macros check
    * - 11
      - The specification's cell bar of 62,000 lets a netlist of up to
@@ -122,7 +124,7 @@ First review
      - No change. Synthesis settings alone move the count by half, so the
        bar is a ceiling against a runaway netlist. The planned size is
        held by the cell count at first synthesis and by ``BLEND_LANES``.
-     - The cell count at first synthesis, recorded in ``runs/`` (planned)
+     - The cell count at first synthesis, recorded in ``runs/first-synthesis.rst``
 
 Second review
 -------------
