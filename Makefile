@@ -37,6 +37,7 @@ early: $(PLACED)
 # Floorplan, layer and scan targets on the placed database
 check: $(PLACED)
 	SMAR_ODB=$(PLACED) openroad -no_init -exit scripts/check_floorplan.tcl
+	SMAR_ODB=$(PLACED) openroad -no_init -exit scripts/check_chains.tcl
 
 $(PLACED): $(FLOW_WORK)/inputs.stamp
 	$(ORFS) place

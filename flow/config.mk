@@ -62,3 +62,7 @@ export MAX_ROUTING_LAYER = Metal5
 
 # Placement
 export PLACE_DENSITY = 0.60
+
+# Stitch the eight chains by location once global placement has settled,
+# so that detailed placement legalizes the lockup latches and gates
+export PRE_DETAIL_PLACE_TCL = $(SMAR_ROOT)/flow/scan_stitch.tcl

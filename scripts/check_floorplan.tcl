@@ -272,7 +272,7 @@ foreach inst $cells {
 puts "  $scan scan flip-flops, $tap_plain plain flip-flops in the TAP"
 check {$scan > 0 && $plain_outside == 0} "every flip-flop outside the TAP is sg13g2_sdfrbpq_1 ($plain_outside are not)"
 check {$tap_scan == 0} "no TAP flip-flop is scanned ($tap_scan are)"
-puts "  not checked: chain count and balance, since the chains are not stitched yet"
+puts "  chain count, order and balance: scripts/check_chains.tcl"
 
 dict for {key reason} $pending {
   puts "  MISS  $pending_file lists $key, which no longer misses"

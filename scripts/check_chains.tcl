@@ -1,0 +1,223 @@
+# Scan chain check
+
+# Usage: openroad -no_init -exit scripts/check_chains.tcl, with SMAR_ODB
+# naming a database with stitched chains. Walks each chain from scan_in[i]
+# to scan_out[i] through buffers, lockup latches and the output gate, and
+# exits non-zero on any miss. The limits are the specification's (section Test).
+set chain_count 8
+set balance_limit 2.0
+set misses 0
+proc miss {what} {
+  puts "  MISS  $what"
+  incr ::misses
+}
+
+if {![info exists ::env(SMAR_ODB)] || ![file exists $::env(SMAR_ODB)]} {
+  puts "check_chains: no database (set SMAR_ODB)"
+  exit 1
+}
+read_db $::env(SMAR_ODB)
+set block [ord::get_db_block]
+puts "check_chains: $::env(SMAR_ODB)"
+
+# Return a net's driving pin, or nothing for a port or an undriven net
+proc driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
+
+# Follow a net back through buffers and clock gates to an input port
+proc driving_port {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+    }
+    set iterm [driver $net]
+    if {$iterm eq ""} { return "" }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_(buf|dlygate)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } elseif {[regexp {^sg13g2_s?lgcp} $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+# Follow a net back through buffers to its driving instance
+proc source_inst {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set iterm [driver $net]
+    if {$iterm eq ""} { return "" }
+    set inst [$iterm getInst]
+    if {![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} { return $inst }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+# Find the scan loads of a net, through buffers: scan inputs, lockup latch
+# inputs and the inputs of gates that drive a scan output
+proc scan_loads {net} {
+  set loads {}
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {$master eq "sg13g2_sdfrbpq_1" && $pin eq "SCD"} {
+        lappend loads [list flop $inst]
+      } elseif {[string match sg13g2_dll* $master] && $pin eq "D"} {
+        lappend loads [list latch $inst]
+      } elseif {[regexp {^sg13g2_(buf|dlygate)} $master]} {
+        set output [[$inst findITerm X] getNet]
+        if {$output ne "NULL"} { lappend pending $output }
+      } elseif {[string match sg13g2_and2_* $master]} {
+        set output [[$inst findITerm X] getNet]
+        if {$output ne "NULL" && [llength [$output getBTerms]] > 0} {
+          lappend loads [list gate $inst [[lindex [$output getBTerms] 0] getName] $pin]
+        }
+      }
+    }
+  }
+  return $loads
+}
+
+# Tell whether a flip-flop is a synchronizer's first stage
+proc first_stage {inst} {
+  if {![regexp {sync|_reset\.} [$inst getName]]} { return 0 }
+  set pending [list [[$inst findITerm Q] getNet]]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set load [$iterm getInst]
+      set master [[$load getMaster] getName]
+      if {[regexp {^sg13g2_(buf|dlygate)} $master]} {
+        lappend pending [[$load findITerm X] getNet]
+      } elseif {[[$iterm getMTerm] getName] eq "D" && [regexp {sync|_reset\.} [$load getName]]
+          && [string match sg13g2_*df* $master]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# Find the test_mode register
+set test_mode ""
+foreach inst [$block getInsts] {
+  if {[string match u_tap.test_mode* [$inst getName]] && [string match sg13g2_*df* [[$inst getMaster] getName]]} {
+    set test_mode $inst
+  }
+}
+if {$test_mode eq ""} { miss "no test_mode register found" }
+
+# Walk the chains
+puts "chains"
+set lengths {}
+set lockups 0
+set visited [dict create]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set port [$block findBTerm scan_in\[$chain\]]
+  if {$port eq "NULL"} {
+    miss "no port scan_in\[$chain\]"
+    lappend lengths 0
+    continue
+  }
+  set net [$port getNet]
+  set length 0
+  set chain_lockups 0
+  set previous ""
+  set latch ""
+  set last "scan_in\[$chain\]"
+  while 1 {
+    set loads [scan_loads $net]
+    if {[llength $loads] != 1} {
+      miss "chain $chain breaks after $last: [llength $loads] scan loads"
+      break
+    }
+    set load [lindex $loads 0]
+    set inst [lindex $load 1]
+    if {[lindex $load 0] eq "latch"} {
+      # Check the lockup latch opens on the launching clock's low phase
+      if {$previous eq "" || $latch ne ""} {
+        miss "chain $chain: latch [$inst getName] does not follow a flip-flop"
+      } elseif {[driving_port [[$inst findITerm GATE_N] getNet]] ne [driving_port [[$previous findITerm CLK] getNet]]} {
+        miss "chain $chain: latch [$inst getName] is not clocked by the launching tree"
+      }
+      set latch $inst
+      incr chain_lockups
+      set net [[$inst findITerm Q] getNet]
+    } elseif {[lindex $load 0] eq "gate"} {
+      if {[lindex $load 2] ne "scan_out\[$chain\]"} {
+        miss "chain $chain ends at [lindex $load 2]"
+      }
+      set other [expr {[lindex $load 3] eq "A" ? "B" : "A"}]
+      if {$test_mode eq "" || [source_inst [[$inst findITerm $other] getNet]] ne $test_mode} {
+        miss "chain $chain: scan_out\[$chain\] is not gated by test_mode"
+      }
+      break
+    } else {
+      set name [$inst getName]
+      if {[dict exists $visited $name]} {
+        miss "chain $chain: $name is already in a chain"
+        break
+      }
+      dict set visited $name $chain
+      if {[string match u_tap.* $name]} { miss "chain $chain: TAP flip-flop $name" }
+      set clock [driving_port [[$inst findITerm CLK] getNet]]
+      if {$clock ni {clk cfg_clk}} { miss "chain $chain: $name has no recognised clock" }
+      if {$previous ne "" && $latch eq ""
+          && $clock ne [driving_port [[$previous findITerm CLK] getNet]]} {
+        miss "chain $chain: $name changes clock tree without a lockup latch"
+      }
+      set previous $inst
+      set latch ""
+      incr length
+      set net [[$inst findITerm Q] getNet]
+    }
+    set last [$inst getName]
+    if {$net eq "NULL"} {
+      miss "chain $chain breaks at $last: output open"
+      break
+    }
+  }
+  if {$previous ne "" && [first_stage $previous]} {
+    miss "chain $chain ends on synchronizer first stage [$previous getName]"
+  }
+  puts "  chain $chain: $length flip-flops, $chain_lockups lockup latches"
+  lappend lengths $length
+  incr lockups $chain_lockups
+}
+
+# Check every flip-flop outside the TAP in a chain
+set total 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match u_tap.* [$inst getName]] || ![string match sg13g2_*df* $master]} continue
+  if {$master ne "sg13g2_sdfrbpq_1"} { miss "[$inst getName] ($master) outside the TAP is not a scan flip-flop" }
+  incr total
+  if {![dict exists $visited [$inst getName]]} { miss "[$inst getName] is in no chain" }
+}
+
+# Check the balance
+set shortest [tcl::mathfunc::min {*}$lengths]
+set longest [tcl::mathfunc::max {*}$lengths]
+if {$shortest == 0 || 100.0 * ($longest - $shortest) / $shortest > $balance_limit} {
+  miss "chains from $shortest to $longest flip-flops differ by over $balance_limit%"
+} else {
+  puts [format "  ok    chains from %d to %d flip-flops, %.2f%% apart" $shortest $longest \
+    [expr {100.0 * ($longest - $shortest) / $shortest}]]
+}
+puts "check_chains: $total scan flip-flops, [dict size $visited] in chains, $lockups lockup latches, $misses misses"
+if {$misses > 0} { exit 1 }
