@@ -45,3 +45,12 @@ placement parasitics, so those slacks are estimates.
      - -
      - -
      - 914,042 um2 of cells, 61.5% of the core with the macros
+   * - `Scan chains stitched by placement <placement-scan-chains.rst>`_
+     - c94c82a
+     - detailed placement
+     - -0.280
+     - -21.742
+     - -0.376 (not repaired)
+     - -
+     - -
+     - 8 chains of 1005 to 1006 flip-flops, 4 lockup latches
