@@ -10,25 +10,21 @@ PLACED = $(RESULTS)/3_place.odb
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
 
-.PHONY: synth floorplan place early check picture timing ci clean-flow
+.PHONY: synth floorplan place cts grt route final early check picture timing ci clean-flow
 
-# Flow stages, each restarting from the last database that is still current
-synth: $(FLOW_WORK)/inputs.stamp
-	$(ORFS) synth
+# Flow stages. Each first drops the earliest result whose inputs changed,
+# and the flow then runs every stage from there on.
+STALE = flow/stale_stages.sh $(RESULTS) $(FLOW_WORK)/hashes
 
-floorplan: $(FLOW_WORK)/inputs.stamp
-	$(ORFS) floorplan
+synth floorplan place cts grt route:
+	$(STALE)
+	$(ORFS) $@
 
-place: $(FLOW_WORK)/inputs.stamp
-	$(ORFS) place
+final:
+	$(STALE)
+	$(ORFS) finish
 
-# The flow tracks neither the files that the SDC sources nor most hooks.
-# When one changes, drop the synthesized database, so that every stage from
-# the floorplan on runs again.
-$(FLOW_WORK)/inputs.stamp: $(wildcard constraints/*.sdc) $(wildcard flow/*.tcl) flow/config.mk
-	rm -f $(RESULTS)/1_synth.odb
-	mkdir -p $(FLOW_WORK)
-	touch $@
+$(PLACED): place
 
 # Constraints in every mode and corner, on the placed database
 early: $(PLACED)
@@ -39,9 +35,6 @@ check: $(PLACED)
 	SMAR_ODB=$(PLACED) openroad -no_init -exit scripts/check_floorplan.tcl
 	SMAR_ODB=$(PLACED) openroad -no_init -exit scripts/check_chains.tcl
 
-$(PLACED): $(FLOW_WORK)/inputs.stamp
-	$(ORFS) place
-
 # Placement picture
 picture: $(PLACED)
 	SMAR_ODB=$(PLACED) SMAR_BOXES=$(FLOW_WORK)/smar_place.boxes openroad -no_init -exit scripts/layout_boxes.tcl
@@ -50,7 +43,7 @@ picture: $(PLACED)
 # Continuous integration: sources and bench, then the flow through placement
 # with its constraint and floorplan checks
 ci:
-	signoff run -j 8 signoff/smar.toml --only lock,design,bench,mutants --out build/signoff/ci
+	signoff run -j 8 signoff/smar.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory early check
 

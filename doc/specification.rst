@@ -516,14 +516,29 @@ the block before E0.
 Outline
 ~~~~~~~
 
-The cells are estimated at 0.65 mm2 (about 31,000 cells after scan
-replacement). The macros take 8 x 702.83 x 136.97 um2 + 3 x 236.80 x
-118.78 um2 = 0.855 mm2. At the specification's utilization of 54% the
-core needs (0.65 + 0.855) / 0.54 = 2.79 mm2, which at 1.6:1 is about
-2,110 um by 1,320 um with the long edges north and south. These are
-estimates made before synthesis. When you fix the outline at RTL freeze,
-size it from the synthesized, scan-replaced cell area, and it then joins
-the sign-off limits.
+The outline is fixed at RTL freeze from the synthesized, scan-replaced
+netlist, and the floorplan check holds the die to it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area
+   * - Cells after synthesis and scan replacement, tie cells shared
+     - 806,200 um2 (47,600 cells, 8,043 of them scan flip-flops)
+   * - Macros, 8 x 702.83 x 136.97 um2 + 3 x 236.80 x 118.78 um2
+     - 854,500 um2
+   * - Core at the specification's 54%, (0.8062 + 0.8545) / 0.54
+     - 3.075 mm2
+
+A core of 4,645 sites by 365 rows (2,229.6 um by 1,379.7 um, 3.076 mm2)
+gives 54.0%. Margins of 40 sites (19.2 um) and 5 rows (18.9 um) make the
+die 2,268.0 um by 1,417.5 um, which is exactly 1.6:1 and 3.215 mm2, with
+the long edges north and south. Buffers that the flow adds for placement,
+the clock tree and repair come on top of the 54%. The plan's estimate
+before synthesis was 0.65 mm2 of cells and a core of about 2,110 um by
+1,320 um. The scan flip-flops alone take 0.51 mm2, so the cells came out
+24% larger.
 
 Floorplan
 ~~~~~~~~~

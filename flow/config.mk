@@ -47,11 +47,11 @@ export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp
                         sg13g2_dfrbpq_2 sg13g2_sdfbbp_1 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_2
 
 # Floorplan
-# Until RTL freeze the core is the estimate of 2,110 by 1,320 um, here 4397
-# sites by 349 rows (2110.56 x 1319.22 um, 1.600:1), with margins of 40
-# sites and 5 rows.
-export DIE_AREA = 0 0 2148.96 1357.02
-export CORE_AREA = 19.2 18.9 2129.76 1338.12
+# The outline is fixed at RTL freeze (doc/specification.rst, Outline): a die
+# of 2,268.0 by 1,417.5 um (1.6:1) around a core of 4645 sites by 365 rows,
+# with margins of 40 sites and 5 rows.
+export DIE_AREA = 0 0 2268.0 1417.5
+export CORE_AREA = 19.2 18.9 2248.8 1398.6
 export MAKE_TRACKS = $(SMAR_ROOT)/flow/tracks.tcl
 export FASTROUTE_TCL = $(SMAR_ROOT)/flow/fastroute.tcl
 export MACRO_PLACEMENT_TCL = $(SMAR_ROOT)/flow/floorplan.tcl
@@ -63,6 +63,29 @@ export MAX_ROUTING_LAYER = Metal5
 # Placement
 export PLACE_DENSITY = 0.60
 
-# Stitch the eight chains by location once global placement has settled,
-# so that detailed placement legalizes the lockup latches and gates
-export PRE_DETAIL_PLACE_TCL = $(SMAR_ROOT)/flow/scan_stitch.tcl
+# Share the tie cells once global placement has put them beside their loads
+export POST_GLOBAL_PLACE_TCL = $(SMAR_ROOT)/flow/tie_cells.tcl
+
+# Release the channel limits and stitch the eight chains by location once
+# global placement has settled, so that detailed placement legalizes the
+# lockup latches and gates
+export PRE_DETAIL_PLACE_TCL = $(SMAR_ROOT)/flow/detail_place.tcl
+
+# Clock tree
+# Leaf clusters and root spacing keep every tree net within the Liberty
+# fanout limit of 8. Timing is repaired in the hook, once the constraints
+# have been read again against the built tree and the root delay.
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(SMAR_ROOT)/flow/clock_tree.tcl
+export SETUP_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN = 0.08
+
+# Leave out the flow's metrics reports between stages, to save time
+export SKIP_REPORT_METRICS = 1
+
+# Routing and finishing
+export PRE_GLOBAL_ROUTE_TCL = $(SMAR_ROOT)/flow/global_route.tcl
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

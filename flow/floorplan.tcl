@@ -87,6 +87,21 @@ foreach inst [concat [dict values $banks] [dict values $vectors]] {
   puts "floorplan: [$inst getName] at ([expr {[$box xMin] / double($dbu)}], [expr {[$box yMin] / double($dbu)}]) [$inst getOrient]"
 }
 
+# Hold the channels between facing bank rows to 40% of cells. The read,
+# write and BIST registers of their banks belong there, but left free the
+# placer fills them with other logic, and the wires of the banks then
+# overflow at the mouths into the central column.
+foreach lower {0 2} {
+  set y1 [expr {double([lindex $row_y $lower] + $bank_height) / $dbu}]
+  set y2 [expr {double([lindex $row_y [expr {$lower + 1}]]) / $dbu}]
+  foreach x [list $west_x $east_x] {
+    set x1 [expr {double($x) / $dbu}]
+    set x2 [expr {double($x + $bank_width) / $dbu}]
+    create_blockage -region [list $x1 $y1 $x2 $y2] -max_density 40
+    puts "floorplan: channel ($x1, $y1) to ($x2, $y2) held to 40% of cells"
+  }
+}
+
 # Cut the rows under the macros and their keep-outs, the narrow gaps
 # between the vector memories included
 cut_rows -halo_width_x 10 -halo_width_y 5

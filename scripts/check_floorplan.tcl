@@ -49,8 +49,11 @@ puts "check_floorplan: $::env(SMAR_ODB)"
 
 # Outline
 puts "outline"
-set ratio [expr {double([$core dx]) / [$core dy]}]
-check {abs($ratio - 1.6) <= 0.005} "core aspect ratio [format %.4f $ratio] is 1.6:1 within 0.005"
+set ratio [expr {double([$die dx]) / [$die dy]}]
+check {abs($ratio - 1.6) <= 0.005} "die aspect ratio [format %.4f $ratio] is 1.6:1 within 0.005"
+set frozen {2268.0 1417.5}
+check {[um [$die dx]] == [lindex $frozen 0] && [um [$die dy]] == [lindex $frozen 1]} \
+  "die [um [$die dx]] x [um [$die dy]] um is the outline frozen at RTL freeze ([join $frozen { x }] um)"
 set cell_area 0.0
 set flow_buffer_area 0.0
 set macro_area 0.0

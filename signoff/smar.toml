@@ -47,16 +47,16 @@ reason = "the chains are stitched after global placement and reach scan_in and s
 
 # The chip's TopMetal2 mesh feeds each rail through six via stacks onto the
 # TopMetal1 straps, three at the north edge and three at the south edge,
-# beside x = W/6, W/2 and 5W/6. The x values are the strap centres that
-# flow/pdn.tcl places there.
+# beside x = W/6, W/2 and 5W/6. The x values are the centres of the straps
+# that flow/pdn.tcl places nearest there, and y lies just inside the core.
 [power]
 sources.VDD = [
-  ["TopMetal1", 374.95, 1336.0], ["TopMetal1", 1078.45, 1336.0], ["TopMetal1", 1781.95, 1336.0],
-  ["TopMetal1", 374.95, 21.0], ["TopMetal1", 1078.45, 21.0], ["TopMetal1", 1781.95, 21.0],
+  ["TopMetal1", 394.795, 1396.0], ["TopMetal1", 1137.985, 1396.0], ["TopMetal1", 1881.175, 1396.0],
+  ["TopMetal1", 394.795, 21.0], ["TopMetal1", 1137.985, 21.0], ["TopMetal1", 1881.175, 21.0],
 ]
 sources.VSS = [
-  ["TopMetal1", 366.95, 1336.0], ["TopMetal1", 1070.45, 1336.0], ["TopMetal1", 1773.95, 1336.0],
-  ["TopMetal1", 366.95, 21.0], ["TopMetal1", 1070.45, 21.0], ["TopMetal1", 1773.95, 21.0],
+  ["TopMetal1", 386.795, 1396.0], ["TopMetal1", 1129.985, 1396.0], ["TopMetal1", 1873.175, 1396.0],
+  ["TopMetal1", 386.795, 21.0], ["TopMetal1", 1129.985, 21.0], ["TopMetal1", 1873.175, 21.0],
 ]
 
 # Register handshake between cfg_clk and clk
