@@ -10,7 +10,7 @@ PLACED = $(RESULTS)/3_place.odb
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
 
-.PHONY: synth floorplan place cts grt route final early check picture timing ci clean-flow
+.PHONY: synth floorplan place cts grt route final handoff signoff early check picture timing ci clean-flow
 
 # Flow stages. Each first drops the earliest result whose inputs changed,
 # and the flow then runs every stage from there on.
@@ -25,6 +25,47 @@ final:
 	$(ORFS) finish
 
 $(PLACED): place
+
+# Hand-off views: GDS, abstract, netlist, parasitics, chain order, and a
+# Liberty model and the constraints of each mode
+HANDOFF = build/handoff
+MODES = func shift capture bist tap
+
+handoff: final
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	cp $(RESULTS)/6_final.gds $(HANDOFF)/smar.gds
+	cp $(RESULTS)/6_final.v $(HANDOFF)/smar.v
+	cp $(RESULTS)/6_final.spef $(HANDOFF)/smar.spef
+	cp $(RESULTS)/scan_chains.txt $(HANDOFF)/smar_scan_chains.txt
+	for mode in $(MODES); do \
+	  for corner in slow fast; do \
+	    SMAR_MODE=$$mode SMAR_CORNER=$$corner SMAR_HANDOFF=$(HANDOFF) SMAR_ODB=$(RESULTS)/6_final.odb \
+	      SMAR_SPEF=$(RESULTS)/6_final.spef openroad -no_init -exit scripts/handoff_view.tcl || exit 1; \
+	  done; \
+	done
+
+# Sign-off: the flow to GDS, the sign-off command, and the project's own
+# checks of what the command does not measure. Every step runs, and the
+# target fails if any of them failed.
+FINAL = $(RESULTS)/6_final.odb
+OWN_CHECKS = \
+	"SMAR_ODB=$(PLACED) openroad -no_init -exit scripts/check_floorplan.tcl" \
+	"SMAR_AFTER_PLACEMENT=1 SMAR_ODB=$(FINAL) openroad -no_init -exit scripts/check_floorplan.tcl" \
+	"SMAR_ODB=$(FINAL) openroad -no_init -exit scripts/check_chains.tcl" \
+	"python3 scripts/scan_shift.py" \
+	"python3 scripts/four_state.py" \
+	"scripts/clock_check.sh $(FINAL)"
+
+signoff: final
+	@failed=""; \
+	signoff run -j 8 signoff/smar.toml || failed="$$failed signoff"; \
+	for step in $(OWN_CHECKS); do \
+	  echo "signoff: $$step"; \
+	  sh -c "$$step" || failed="$$failed [$$step]"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed"; exit 1; fi; \
+	echo "signoff: the command and every own check passed"
 
 # Constraints in every mode and corner, on the placed database
 early: $(PLACED)

@@ -10,12 +10,22 @@ set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_c
 set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
 
 # BIST start and status cross between tck and clk through synchronizers.
-# Bound and release them as above.
+# Bound and release them as above. The flow keeps the hold check from tck
+# to clk, so that hold is repaired from scan_in into the chain heads, which
+# the shift mode times against tck.
 set_max_delay -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk] $clk_period
-set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
+if {![info exists ::env(SMAR_FLOW)]} {
+  # Release the hold check of the BIST start crossing, as above
+  set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
+}
 set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck] $clk_period
 set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
 
 # trst_n also enters a synchronizer in the clk domain, so that the BIST sees
 # the TAP's reset. Bound it to its tck budget plus one clk period.
 set_max_delay -ignore_clock_latency -from [get_ports trst_n] -to [get_clocks clk] [expr {$test_budget + $clk_period}]
+
+# With scan_en at 0 scan_in reaches no register, but the scan flip-flops
+# keep their SCD setup check whatever SCE holds. Bound the chain heads like
+# trst_n.
+set_max_delay -ignore_clock_latency -from [get_ports {scan_in[*]}] [expr {$test_budget + $clk_period}]

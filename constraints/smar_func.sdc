@@ -28,7 +28,4 @@ if {[info exists ::env(SMAR_FLOW)]} {
   # Flow only: bound scan_en like trst_n, to its tck budget plus one clk
   # period into the scan enables and clock gates
   set_max_delay -ignore_clock_latency -from [get_ports scan_en] [expr {$test_budget + $clk_period}]
-  # Flow only: with scan_en free the chain heads see scan_in through the scan
-  # multiplexers, which functional mode never selects, so give them the same bound
-  set_max_delay -ignore_clock_latency -from [get_ports {scan_in[*]}] [expr {$test_budget + $clk_period}]
 }

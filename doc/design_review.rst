@@ -11,10 +11,12 @@ The cover is the testbench run or flow step that must show the fix.
 Testbench runs are named by their ``test`` plusarg and run on the RTL and
 on the netlists. The decision loop figure is ``FIGURE
 decision_loop_cycles``, which every run that processes blocks prints from
-the ``LOOP`` register. A cover marked planned does not exist yet. Every
-testbench run named here passes on the RTL, in signoff's bench check at
-commit 9778760, and prints a decision loop of 8. The netlist runs are not
-done yet. A row is closed only when all of its covers pass.
+the ``LOOP`` register. Every testbench run named here passes on the RTL,
+in signoff's bench check at commit 9778760, and prints a decision loop
+of 8. In the first whole sign-off run every run also passed on the
+synthesized and the final netlist, from three random starts and from all
+ones (runs/first-signoff.rst). A row is closed only when all of its
+covers pass.
 
 First review
 ------------
@@ -180,7 +182,8 @@ Second review
      - The trees of the arbiter, this block and the deinterlacer are built
        to a common insertion target, with every register on a stream port
        path within 0.3 ns of it.
-     - The clock tree script (planned), at the slow and fast corners
+     - ``scripts/clock_check.sh`` on the final layout, in every mode at the
+       slow corner
    * - 17
      - A 1080i field has 540 lines, which is 67.5 block rows, and the half
        row was undefined.

@@ -1,9 +1,8 @@
 Samarinda-MAR integration notes
 ===============================
 
-Samarinda-MAR is one hard block (level and top module ``smar``) of about
-2,110 um by 1,320 um, an estimate until the outline is fixed at RTL
-freeze. It sits between the memory arbiter and the deinterlacer, moves
+Samarinda-MAR is one hard block (level and top module ``smar``) of
+2,268.0 um by 1,417.5 um (3.215 mm2), the outline fixed at RTL freeze. It sits between the memory arbiter and the deinterlacer, moves
 its pixels and vectors on five valid/ready streams to the arbiter on
 ``clk``, takes its configuration through the register port on
 ``cfg_clk``, and joins the chip's TAP chain on ``tck``. What is seen at
@@ -171,9 +170,13 @@ standard-cell rails on Metal1 connect up through via stacks. The block
 contains no TopMetal2, because that layer belongs to the chip.
 
 The chip's TopMetal2 mesh must feed each rail (VDD and VSS) at six via
-stacks, three on the north edge and three on the south edge, at x = W/6,
-W/2 and 5W/6 of the core width W. These six points are the sources of
-the block's IR drop analysis, so the chip's straps must land on them.
+stacks, three on the north edge and three on the south edge, near x =
+W/6, W/2 and 5W/6 of the die width W, on the TopMetal1 straps of that
+rail nearest those points. The points are listed in
+``signoff/smar.toml`` (VDD at x = 394.795, 1,137.985 and 1,881.175 um,
+VSS at x = 386.795, 1,129.985 and 1,873.175 um, y = 21.0 um and
+1,396.0 um). They are the sources of the block's IR drop analysis, so the
+chip's via stacks must land on them.
 
 The specification's limit for static IR drop at this level is 2% of the
 supply on each rail, at 1.25 times the larger of the sustained workload's
@@ -224,37 +227,42 @@ of its clock at the port registers, and the smallest is 0 ns.
 Hand-off views
 --------------
 
-Every view comes from the Makefile, out of one run, so that all of them
-describe the same layout. None of them has been produced yet.
+Every view comes from ``make handoff``, out of the run that produced the
+final layout, so that all of them describe the same layout. The files go
+to ``build/handoff``.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - Contents
-     - Status
+     - File
    * - GDS
-     - Layout of the block
-     - not yet produced
+     - Layout of the block, macros included
+     - ``smar.gds``
    * - LEF
      - Outline, pins and obstructions
-     - not yet produced
+     - ``smar.lef``
    * - Liberty
-     - Timing model, one for each of the modes func, shift, capture,
-       bist and tap
-     - not yet produced
+     - Timing model for each of the modes func, shift, capture, bist and
+       tap, at the slow and the fast corner
+     - ``smar_MODE_CORNER.lib``
    * - Netlist
      - Final netlist with the scan chains stitched
-     - not yet produced
+     - ``smar.v``
    * - SPEF
-     - Extracted parasitics
-     - not yet produced
+     - Parasitics extracted by the flow with the kit's nominal rules
+     - ``smar.spef``
    * - SDC
-     - Constraints, one for each mode
-     - not yet produced
+     - Constraints of each mode, as read on the final layout
+     - ``smar_MODE.sdc``
    * - Chain order
      - The flip-flops of each chain, from ``scan_in[i]`` to ``scan_out[i]``
-     - not yet produced
+     - ``smar_scan_chains.txt``
    * - TAP instruction table
-     - The instruction codes and data registers above
-     - not yet produced
+     - The instruction codes and data registers
+     - section TAP above
+
+The Liberty models are written from each mode's SDC as the block is
+timed, with ``sg13g2_buf_4`` driving every input and 20 fF on every
+output.

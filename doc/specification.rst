@@ -595,18 +595,32 @@ Clock tree
 ~~~~~~~~~~
 
 In the arbiter's pin order ``clk`` is the 135th of the 268 north pins, so
-the clock enters at the middle of the north edge. The trunk runs down the
-central column and branches west and east into channels AB and CD to
-the bank clock pins. The vector memories face north, so their clock pins
-are reached from the north band. There are 38 macro clock pins, four on
-each bank (``A_CLK``, ``B_CLK``, ``A_BIST_CLK``, ``B_BIST_CLK``) and two
-on each vector memory, all near the middle of the pin edge. The macros
-are on the ungated part of the tree. The longest route runs about 1,130 um down the
-column and 700 um along a channel.
+the clock enters at the middle of the north edge. There are 38 macro clock
+pins, four on each bank (``A_CLK``, ``B_CLK``, ``A_BIST_CLK``,
+``B_BIST_CLK``) and two on each vector memory, all near the middle of the
+pin edge. The macros are on the ungated part of the tree.
+
+The flow's tree builder splits ``clk`` at the root into one tree for the
+macro clock pins and the 56 clock gates and one for the registers. Each is
+an H-tree over its sinks, built from ``sg13g2_buf_16`` with at most 8
+sinks a leaf and buffers 100 um apart, and the builder balances the two
+with delay buffers. The gated branches get trees of their own behind their
+gates. The plan's trunk down the central column, branching into the
+channels, is not built as such.
+
+A delay stage at each root then lifts the mean arrival at the registers to
+the common insertion target below. ``cfg_clk`` and ``tck`` get the same
+target, because in the test modes the tester drives all three clocks from
+one timing set, and trees of equal depth keep the paths between them free
+of hold repair.
 
 The specification's limits for ``clk`` are an insertion delay of at most
 3.0 ns and a skew within 0.6 ns, over every ``clk`` sink including the
-macro clock pins, in every mode at the slow and fast corners.
+macro clock pins, in every mode at the slow and fast corners. A sink's
+arrival is taken midway between its early and late arrival, which with
+the equal 5% derates on both sides is its latency without derates.
+``scripts/clock_check.sh`` measures them on the final layout and prints
+the early and late arrivals beside them.
 
 Stream port clock arrival
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -5,17 +5,47 @@
 set ::clock_tree_built 1
 source $::env(SMAR_CONSTRAINTS)/smar_func.sdc
 estimate_parasitics -placement
-
-# Lift every tree's mean arrival at the slow corner to the chip's common
-# insertion target. The arbiter and the deinterlacer build their clk trees to
-# the same figure, and in the test modes the tester drives all three clocks
-# together, so cfg_clk and tck get it too. Delay stages go in at the root,
-# longest first, and a stage that overshoots is taken out again.
-set target 2.7
-set tolerance 0.1
-set stages {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# Split every tree net that drives more than the Liberty fanout limit of 8.
+# The builder leaves the root of a small tree, such as cfg_clk's, with
+# twice that. Each group of up to 8 loads, taken in x order, gets a copy of
+# the driver placed at its middle.
+set fanout_limit 8
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { lappend loads $iterm }
+  }
+  if {$driver eq "" || [llength $loads] <= $fanout_limit} continue
+  set cell [[$driver getMaster] getName]
+  if {![string match sg13g2_buf_* $cell]} { set cell sg13g2_buf_8 }
+  set sorted [lsort -integer -index 0 [lmap iterm $loads { list [lindex [$iterm getAvgXY] 1] $iterm }]]
+  set groups [expr {([llength $sorted] + $fanout_limit - 1) / $fanout_limit}]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $sorted [expr {$group * $fanout_limit}] [expr {($group + 1) * $fanout_limit - 1}]]
+    set pins [lmap member $members { get_pins "[[[lindex $member 1] getInst] getName]/[[[lindex $member 1] getMTerm] getName]" }]
+    set x [expr {[tcl::mathop::+ {*}[lmap member $members { lindex [[lindex $member 1] getAvgXY] 1 }]] / [llength $members] / double($dbu)}]
+    set y [expr {[tcl::mathop::+ {*}[lmap member $members { lindex [[lindex $member 1] getAvgXY] 2 }]] / [llength $members] / double($dbu)}]
+    insert_buffer -buffer_cell $cell -load_pins $pins -location [list $x $y] \
+      -buffer_name "[$net getName]_split_$group" -net_name "[$net getName]_split_$group"
+  }
+  puts "clock_tree: [$net getName] split from [llength $loads] loads into $groups groups"
+}
+
+# Lift every tree's mean arrival at the slow corner to the chip's common
+# insertion target of 2.7 ns, aimed 50 ps low because the latest sinks lie
+# about 0.2 ns above the mean and the limit is 3.0 ns. The arbiter and the
+# deinterlacer build their clk trees to the same figure, and in the test
+# modes the tester drives all three clocks together, so cfg_clk and tck get
+# it too. Delay stages go in at the root, longest first, and a stage that
+# overshoots is taken out again.
+set target 2.65
+set tolerance 0.1
+set stages {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_8}
 
 # Take a stage out again, its loads back on its input
 proc remove_stage {inst} {

@@ -63,6 +63,13 @@ export MAX_ROUTING_LAYER = Metal5
 # Placement
 export PLACE_DENSITY = 0.60
 
+# Repair slew and capacitance with margin. The estimates before routing
+# read the long nets at the macro pins well below the extracted figures
+# (bank read data at 92 fF against the 64 fF limit), so every repair aims
+# 40% under the capacitance limit and 30% under the slew limit.
+export CAP_MARGIN = 40
+export SLEW_MARGIN = 30
+
 # Share the tie cells once global placement has put them beside their loads
 export POST_GLOBAL_PLACE_TCL = $(SMAR_ROOT)/flow/tie_cells.tcl
 
@@ -72,20 +79,26 @@ export POST_GLOBAL_PLACE_TCL = $(SMAR_ROOT)/flow/tie_cells.tcl
 export PRE_DETAIL_PLACE_TCL = $(SMAR_ROOT)/flow/detail_place.tcl
 
 # Clock tree
-# Leaf clusters and root spacing keep every tree net within the Liberty
-# fanout limit of 8. Timing is repaired in the hook, once the constraints
-# have been read again against the built tree and the root delay.
-export CTS_CLUSTER_SIZE = 8
-export CTS_CLUSTER_DIAMETER = 60
-export CTS_BUF_DISTANCE = 100
+# Leaf clusters of 8 and buffers 100 um apart keep every tree net within
+# the Liberty fanout limit of 8. Macro clock pins are clustered within
+# 100 um, about one bank's pin group, because the default clusters reach
+# across the die and left bank 7 about 0.35 ns late. Timing is repaired
+# in the hook, once the constraints have been read again against the built
+# tree and the root delay.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 100 \
+                 -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+                 -macro_clustering_size 4 -macro_clustering_max_diameter 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(SMAR_ROOT)/flow/clock_tree.tcl
-export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN = 0.08
+
+# Repair setup with 0.4 ns to spare. The estimates before extraction read
+# the worst paths about 0.5 ns better than sign-off's extracted timing
+# (+0.02 ns at global route against -0.47 ns in the first whole run).
+export SETUP_SLACK_MARGIN = 0.4
 
 # Leave out the flow's metrics reports between stages, to save time
 export SKIP_REPORT_METRICS = 1
 
 # Routing and finishing
-export PRE_GLOBAL_ROUTE_TCL = $(SMAR_ROOT)/flow/global_route.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

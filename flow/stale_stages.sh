@@ -40,5 +40,4 @@ stage place 3_1_place_gp_skip_io.odb "$(settings Placement 'Clock tree')" \
   flow/tie_cells.tcl flow/detail_place.tcl flow/scan_stitch.tcl
 stage cts 4_1_cts.odb "$(settings 'Clock tree' 'Routing and finishing')" \
   flow/clock_tree.tcl
-stage grt 5_1_grt.odb "$(settings 'Routing and finishing' '')" \
-  flow/global_route.tcl
+stage grt 5_1_grt.odb "$(settings 'Routing and finishing' '')"

@@ -54,3 +54,21 @@ placement parasitics, so those slacks are estimates.
      - -
      - -
      - 8 chains of 1005 to 1006 flip-flops, 4 lockup latches
+   * - `Frozen outline, clock tree and global route <frozen-outline-global-route.rst>`_
+     - f27d028
+     - global route
+     - +0.020 (estimate, after repair)
+     - 0.0
+     - +0.080 margin met (estimate)
+     - 367, then 0
+     - -
+     - 806,174 um2 of design cells, 54.0% of the core with the macros
+   * - `First whole sign-off run <first-signoff.rst>`_
+     - f27d028, without the channel adjustment
+     - GDS, whole sign-off
+     - -17.842 (scan_in, func), other paths met
+     - -142.3 (func, slow)
+     - -0.282 (scan_in, shift)
+     - 0
+     - 0 (router and kit deck)
+     - 1,042,286 um2 of cells

@@ -1,6 +1,15 @@
 include = "signoff/smar.limits.toml"
 design = "design.json"
 
+# In the test modes the tester drives all three clocks from one timing set,
+# and their SDCs time them together. The functional modes keep them apart
+# by their bounded crossings.
+related_clocks = [["clk", "cfg_clk", "tck"]]
+
+# Flat layout of about 52,000 cells and eleven macros: give every tool
+# three times its usual time
+patience = 3
+
 # -D layout=PATH judges another database, such as the placed one
 [vars]
 layout = "build/flow/results/ihp-sg13g2/smar/base/6_final.odb"
@@ -16,6 +25,12 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+# Lockup latches between the clk and cfg_clk trees in the chains
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "sg13g2_dllrq_1 lockup latches, reset tied high, hold a chain's bit for half a shift cycle where it passes between the clk and cfg_clk trees"
 
 # Modes, the functional one first
 [[mode]]
