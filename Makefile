@@ -55,7 +55,8 @@ OWN_CHECKS = \
 	"SMAR_ODB=$(FINAL) openroad -no_init -exit scripts/check_chains.tcl" \
 	"python3 scripts/scan_shift.py" \
 	"python3 scripts/four_state.py" \
-	"scripts/clock_check.sh $(FINAL)"
+	"scripts/clock_check.sh $(FINAL)" \
+	"scripts/power_sim.sh && openroad -no_init -no_splash -exit scripts/ir_drop.tcl"
 
 signoff: final
 	@failed=""; \

@@ -10,14 +10,14 @@ related_clocks = [["clk", "cfg_clk", "tck"]]
 # three times its usual time
 patience = 3
 
-# -D layout=PATH judges another database, such as the placed one
+# -D results=PATH judges the results of another flow run
 [vars]
-layout = "build/flow/results/ihp-sg13g2/smar/base/6_final.odb"
+results = "build/flow/results/ihp-sg13g2/smar/base"
 
 [files]
-synth = "build/flow/results/ihp-sg13g2/smar/base/1_2_yosys.v"
-odb = "$layout"
-gds = "build/flow/results/ihp-sg13g2/smar/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
 
 # Window banks and vector memories
 [[macro]]
