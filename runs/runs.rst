@@ -72,3 +72,12 @@ placement parasitics, so those slacks are estimates.
      - 0
      - 0 (router and kit deck)
      - 1,042,286 um2 of cells
+   * - `Sign-off on the final layout <signoff-final-layout.rst>`_
+     - this commit
+     - GDS, whole sign-off
+     - -0.460
+     - -3.94
+     - -0.034 (shift, slow)
+     - 0
+     - 0 (router and kit deck)
+     - 1,053,400 um2 of cells

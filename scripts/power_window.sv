@@ -25,7 +25,7 @@ module power_window;
     if (bench.ref_valid === 1'b1 && bench.ref_ready === 1'b1) ref_beats++;
   end
 
-  // Verilator dumps what the build's trace settings select, whatever the scope here.
+  // The trace settings of the build, not the scope here, select what is dumped
   task automatic dump_cycles(int count);
     start_ns = $realtime;
     start_cycle = clk_cycles;
