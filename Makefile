@@ -10,7 +10,7 @@ PLACED = $(RESULTS)/3_place.odb
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
 
-.PHONY: synth floorplan place cts grt route final handoff signoff early check picture timing ci clean-flow
+.PHONY: synth floorplan place cts grt route final eco handoff signoff early check picture timing ci clean-flow
 
 # Flow stages. Each first drops the earliest result whose inputs changed,
 # and the flow then runs every stage from there on.
@@ -26,29 +26,47 @@ final:
 
 $(PLACED): place
 
+# Timing ECO on the routed layout, as a flow variant of its own that starts
+# from the final layout and its extracted parasitics
+ECO = $(FLOW_WORK)/results/ihp-sg13g2/smar/eco
+
+eco: final
+	$(STALE)
+	if [ ! -f $(ECO)/6_final.odb ] || [ ! -f $(ECO)/6_final.gds ]; then \
+	  rm -rf $(ECO) && mkdir -p $(ECO) && \
+	  cp $(RESULTS)/6_final.odb $(ECO)/5_eco_start.odb && \
+	  cp $(RESULTS)/6_final.sdc $(ECO)/5_eco_start.sdc && \
+	  cp $(RESULTS)/6_final.spef $(ECO)/5_eco_start.spef && \
+	  cp $(RESULTS)/1_2_yosys.v $(RESULTS)/scan_chains.txt $(ECO)/ && \
+	  $(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_eco run && \
+	  test -f $(ECO)/6_1_fill.odb && \
+	  $(ORFS) FLOW_VARIANT=eco do-6_report do-gds && \
+	  test -f $(ECO)/6_final.gds; \
+	fi
+
 # Hand-off views: GDS, abstract, netlist, parasitics, chain order, and a
 # Liberty model and the constraints of each mode
 HANDOFF = build/handoff
 MODES = func shift capture bist tap
 
-handoff: final
+handoff: eco
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
-	cp $(RESULTS)/6_final.gds $(HANDOFF)/smar.gds
-	cp $(RESULTS)/6_final.v $(HANDOFF)/smar.v
-	cp $(RESULTS)/6_final.spef $(HANDOFF)/smar.spef
-	cp $(RESULTS)/scan_chains.txt $(HANDOFF)/smar_scan_chains.txt
+	cp $(ECO)/6_final.gds $(HANDOFF)/smar.gds
+	cp $(ECO)/6_final.v $(HANDOFF)/smar.v
+	cp $(ECO)/6_final.spef $(HANDOFF)/smar.spef
+	cp $(ECO)/scan_chains.txt $(HANDOFF)/smar_scan_chains.txt
 	for mode in $(MODES); do \
 	  for corner in slow fast; do \
-	    SMAR_MODE=$$mode SMAR_CORNER=$$corner SMAR_HANDOFF=$(HANDOFF) SMAR_ODB=$(RESULTS)/6_final.odb \
-	      SMAR_SPEF=$(RESULTS)/6_final.spef openroad -no_init -exit scripts/handoff_view.tcl || exit 1; \
+	    SMAR_MODE=$$mode SMAR_CORNER=$$corner SMAR_HANDOFF=$(HANDOFF) SMAR_ODB=$(ECO)/6_final.odb \
+	      SMAR_SPEF=$(ECO)/6_final.spef openroad -no_init -exit scripts/handoff_view.tcl || exit 1; \
 	  done; \
 	done
 
 # Sign-off: the flow to GDS, the sign-off command, and the project's own
 # checks of what the command does not measure. Every step runs, and the
 # target fails if any of them failed.
-FINAL = $(RESULTS)/6_final.odb
+FINAL = $(ECO)/6_final.odb
 OWN_CHECKS = \
 	"SMAR_ODB=$(PLACED) openroad -no_init -exit scripts/check_floorplan.tcl" \
 	"SMAR_AFTER_PLACEMENT=1 SMAR_ODB=$(FINAL) openroad -no_init -exit scripts/check_floorplan.tcl" \
@@ -58,7 +76,7 @@ OWN_CHECKS = \
 	"scripts/clock_check.sh $(FINAL)" \
 	"scripts/power_sim.sh && openroad -no_init -no_splash -exit scripts/ir_drop.tcl"
 
-signoff: final
+signoff: eco
 	@failed=""; \
 	signoff run -j 8 signoff/smar.toml || failed="$$failed signoff"; \
 	for step in $(OWN_CHECKS); do \

@@ -269,9 +269,10 @@ puts "scan_stitch: scan output ties removed"
 set latch_master [$db findMaster sg13g2_dllrq_1]
 set tie_master [$db findMaster sg13g2_tiehi]
 set gate_master [$db findMaster sg13g2_and2_1]
-foreach master [list $latch_master $tie_master $gate_master] {
+set buffer_master [$db findMaster sg13g2_buf_4]
+foreach master [list $latch_master $tie_master $gate_master $buffer_master] {
   if {$master eq "NULL"} {
-    error "scan_stitch: a lockup, tie or gate cell is missing from the library"
+    error "scan_stitch: a lockup, tie, gate or buffer cell is missing from the library"
   }
 }
 if {[$latch_master findMTerm GATE_N] eq "NULL"} {
@@ -330,13 +331,20 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set previous $inst
     incr position
   }
-  # Gate the scan output with test_mode
+  # Gate the scan output with test_mode, and drive the port through a
+  # buffer of its own, as the flow's port buffering does for every other
+  # output (it ran before the chains reached the ports)
   set gate [odb::dbInst_create $block $gate_master scan_out_gate_$chain]
   [$gate findITerm A] connect $net
   [$gate findITerm B] connect $test_mode
-  [$gate findITerm X] connect [[$block findBTerm scan_out\[$chain\]] getNet]
+  set gated [odb::dbNet_create $block scan_out_gated_$chain]
+  [$gate findITerm X] connect $gated
+  set buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$chain]
+  [$buffer findITerm A] connect $gated
+  [$buffer findITerm X] connect [[$block findBTerm scan_out\[$chain\]] getNet]
   set box [[$block findBTerm scan_out\[$chain\]] getBBox]
   place_beside $gate [$core xMin] [$box yMin]
+  place_beside $buffer [$core xMin] [$box yMin]
   lassign [[lindex $order 0] getLocation] head_x head_y
   puts [format "scan_stitch: chain %d: %d flip-flops, %d lockup latches, %.0f um between them, head at (%.0f, %.0f) um" \
     $chain [llength $order] $chain_lockups [expr {$wire_length / $micron}] [expr {$head_x / $micron}] [expr {$head_y / $micron}]]

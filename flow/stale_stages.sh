@@ -41,3 +41,8 @@ stage place 3_1_place_gp_skip_io.odb "$(settings Placement 'Clock tree')" \
 stage cts 4_1_cts.odb "$(settings 'Clock tree' 'Routing and finishing')" \
   flow/clock_tree.tcl
 stage grt 5_1_grt.odb "$(settings 'Routing and finishing' '')"
+
+# Check the ECO against its script and the final layout that it starts from
+if [ -f "$results/6_final.odb" ]; then
+  stage eco ../eco/6_final.odb "" flow/eco.tcl "$results/6_final.odb"
+fi

@@ -61,6 +61,25 @@ proc source_inst {net} {
   return ""
 }
 
+# Follow a net forward through buffers to the output port that it drives,
+# or return nothing
+proc driven_port {net} {
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]] > 0} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      if {[regexp {^sg13g2_(buf|dlygate)} [[[$iterm getInst] getMaster] getName]]} {
+        set next [[[$iterm getInst] findITerm X] getNet]
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+
 # Find the scan loads of a net, through buffers: scan inputs, lockup latch
 # inputs and the inputs of gates that drive a scan output
 proc scan_loads {net} {
@@ -81,9 +100,9 @@ proc scan_loads {net} {
         set output [[$inst findITerm X] getNet]
         if {$output ne "NULL"} { lappend pending $output }
       } elseif {[string match sg13g2_and2_* $master]} {
-        set output [[$inst findITerm X] getNet]
-        if {$output ne "NULL" && [llength [$output getBTerms]] > 0} {
-          lappend loads [list gate $inst [[lindex [$output getBTerms] 0] getName] $pin]
+        set port [driven_port [[$inst findITerm X] getNet]]
+        if {$port ne ""} {
+          lappend loads [list gate $inst $port $pin]
         }
       }
     }

@@ -8,7 +8,7 @@
 # or move the run.
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
-odb=${1:-${SMAR_ODB:-$root/build/flow/results/ihp-sg13g2/smar/base/6_final.odb}}
+odb=${1:-${SMAR_ODB:-$root/build/flow/results/ihp-sg13g2/smar/eco/6_final.odb}}
 spef=${2:-${SMAR_SPEF:-}}
 modes=${SMAR_MODES:-func shift capture bist tap}
 corners=${SMAR_CORNERS:-slow fast}

@@ -41,7 +41,7 @@ proc extract {spef} {
   puts "clock_check: extracted with [file tail $rules] (nominal RC) into $spef"
 }
 
-set odb [setting SMAR_ODB $root/build/flow/results/ihp-sg13g2/smar/base/6_final.odb]
+set odb [setting SMAR_ODB $root/build/flow/results/ihp-sg13g2/smar/eco/6_final.odb]
 set mode [setting SMAR_MODE func]
 set corner [setting SMAR_CORNER slow]
 set spef [setting SMAR_SPEF ""]

@@ -11,8 +11,8 @@ proc setting {name default} {
 }
 
 set root [file normalize [file join [file dirname [info script]] ..]]
-set odb [setting SMAR_ODB $root/build/flow/results/ihp-sg13g2/smar/base/6_final.odb]
-set spef [setting SMAR_SPEF $root/build/flow/results/ihp-sg13g2/smar/base/6_final.spef]
+set odb [setting SMAR_ODB $root/build/flow/results/ihp-sg13g2/smar/eco/6_final.odb]
+set spef [setting SMAR_SPEF $root/build/flow/results/ihp-sg13g2/smar/eco/6_final.spef]
 set work [setting SMAR_IR_DIR $root/build/ir]
 set case_name [setting SMAR_IR_CASE ""]
 set corner [setting SMAR_CORNER slow]

@@ -6,7 +6,7 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
-netlist=${SMAR_NETLIST:-build/flow/results/ihp-sg13g2/smar/base/6_final.v}
+netlist=${SMAR_NETLIST:-build/flow/results/ihp-sg13g2/smar/eco/6_final.v}
 work=${SMAR_IR_DIR:-build/ir}
 threads=${SMAR_THREADS:-3}
 settle_cycles=${SMAR_SETTLE_CYCLES:-1000}

@@ -12,7 +12,7 @@ import time
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-FINAL_NETLIST = ROOT / "build/flow/results/ihp-sg13g2/smar/base/6_final.v"
+FINAL_NETLIST = ROOT / "build/flow/results/ihp-sg13g2/smar/eco/6_final.v"
 CHAIN_COUNT = 8
 CLOCKS = ("clk", "cfg_clk")
 

@@ -12,7 +12,7 @@ patience = 3
 
 # -D results=PATH judges the results of another flow run
 [vars]
-results = "build/flow/results/ihp-sg13g2/smar/base"
+results = "build/flow/results/ihp-sg13g2/smar/eco"
 
 [files]
 synth = "$results/1_2_yosys.v"

@@ -6,7 +6,7 @@
 # database, with the insertion miss at one of the detoured sinks.
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
-source_odb=${1:-${SMAR_ODB:-$root/build/flow/results/ihp-sg13g2/smar/base/6_final.odb}}
+source_odb=${1:-${SMAR_ODB:-$root/build/flow/results/ihp-sg13g2/smar/eco/6_final.odb}}
 work=${SMAR_WORK:-$root/build/clock/detour}
 mkdir -p "$work"
 

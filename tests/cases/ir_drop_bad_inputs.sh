@@ -9,7 +9,7 @@
 # judges the slow corner only unless SMAR_CORNERS says otherwise.
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
-source_odb=${1:-${SMAR_ODB:-$root/build/flow/results/ihp-sg13g2/smar/base/6_final.odb}}
+source_odb=${1:-${SMAR_ODB:-$root/build/flow/results/ihp-sg13g2/smar/eco/6_final.odb}}
 activity=${SMAR_IR_DIR:-$root/build/ir}
 work=${SMAR_WORK:-$root/build/ir/cases}
 failures=0

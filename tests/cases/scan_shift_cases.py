@@ -9,7 +9,7 @@ import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
-FINAL_NETLIST = ROOT / "build/flow/results/ihp-sg13g2/smar/base/6_final.v"
+FINAL_NETLIST = ROOT / "build/flow/results/ihp-sg13g2/smar/eco/6_final.v"
 
 
 def statement(text, name):
