@@ -27,7 +27,7 @@ final:
 $(PLACED): place
 
 # Timing ECO on the routed layout, as a flow variant of its own that starts
-# from the final layout and its extracted parasitics
+# from the final layout and the sign-off command's extraction of it
 ECO = $(FLOW_WORK)/results/ihp-sg13g2/smar/eco
 
 eco: final
@@ -36,7 +36,9 @@ eco: final
 	  rm -rf $(ECO) && mkdir -p $(ECO) && \
 	  cp $(RESULTS)/6_final.odb $(ECO)/5_eco_start.odb && \
 	  cp $(RESULTS)/6_final.sdc $(ECO)/5_eco_start.sdc && \
-	  cp $(RESULTS)/6_final.spef $(ECO)/5_eco_start.spef && \
+	  signoff run -j 8 signoff/smar.toml --only parasitics -D results=$(RESULTS) --out build/signoff/eco_start && \
+	  cp build/signoff/eco_start/parasitics/slow_1p08V_125C.spef $(ECO)/5_eco_start_slow.spef && \
+	  cp build/signoff/eco_start/parasitics/fast_1p32V_m40C.spef $(ECO)/5_eco_start_fast.spef && \
 	  cp $(RESULTS)/1_2_yosys.v $(RESULTS)/scan_chains.txt $(ECO)/ && \
 	  $(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_eco run && \
 	  test -f $(ECO)/6_1_fill.odb && \

@@ -1,13 +1,14 @@
 # Samarinda-MAR timing ECO
 
-# Load the routed layout with its extracted parasitics
+# Load the routed layout with the sign-off extraction of each corner. The
+# flow's own extraction reads the worst paths about 0.34 ns better.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_eco_start.odb 5_eco_start.sdc
 set ::clock_tree_built 1
 source $::env(SMAR_CONSTRAINTS)/smar_func.sdc
 set_propagated_clock [all_clocks]
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_eco_start.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_eco_start_$corner.spef
 }
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -46,7 +47,7 @@ proc clk_leaves {} {
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver $iterm
-      } elseif {[regexp {^(CLK|A_CLK|B_CLK)$} [[$iterm getMTerm] getName]]
+      } elseif {[regexp {^(CLK|A_CLK|B_CLK|A_BIST_CLK|B_BIST_CLK|GATE_N)$} [[$iterm getMTerm] getName]]
                 && ![string match *slgcp* [[[$iterm getInst] getMaster] getName]]} {
         lappend sinks "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
       } else {
@@ -66,22 +67,43 @@ proc late_arrivals {sinks} {
   lmap sink $sinks { get_property [get_pins $sink] arrival_max_rise }
 }
 
-# Lift the earliest clk leaves toward the latest sinks. Routing leaves the
-# gated branches of the current block buffer up to 0.6 ns ahead of the
-# bank clock pins, against a skew limit of 0.6 ns, and a few stream port
-# registers below the chips' common insertion window. Each early leaf gets
-# delay stages at its driver, largest first, and a stage that would take
-# a sink past the latest arrival is taken out again.
+# Find the registers on stream port paths
+set stream_pins {}
+set stream_inputs [get_ports {rst_n cur_* ref_* vin_* vout_ready out_ready}]
+set stream_outputs [get_ports {cur_ready ref_ready vin_ready vout_* out_*}]
+foreach pin [get_fanout -from $stream_inputs -endpoints_only -flat -trace_arcs enabled] {
+  if {[$pin is_top_level_port]} continue
+  set edges [[lindex [$pin vertices] 0] in_edge_iterator]
+  while {[$edges has_next]} {
+    set edge [$edges next]
+    if {[$edge role] in {setup recovery}} { dict set stream_pins [get_full_name [$edge from_pin]] 1 }
+  }
+  $edges finish
+}
+foreach pin [get_fanin -to $stream_outputs -startpoints_only -flat -trace_arcs enabled] {
+  if {![$pin is_top_level_port]} { dict set stream_pins [get_full_name $pin] 1 }
+}
+
+# Lift early clk leaves. A leaf more than 0.45 ns ahead of the latest sink
+# counts against the skew limit of 0.6 ns, and a stream port register
+# below 2.55 ns late (about 2.43 ns midway) lies under the chips' common
+# insertion window. Only buffers are used as stages, because a delay cell
+# driving a leaf's whole wire was read 0.3 ns faster here than after
+# routing, before its output net had parasitics.
 set leaves [clk_leaves]
 set latest 0.0
 dict for {net sinks} $leaves {
   set latest [tcl::mathfunc::max $latest {*}[late_arrivals $sinks]]
 }
-set floor [tcl::mathfunc::max [expr {$latest - 0.45}] 2.55]
-puts [format "eco: %d clk leaves, latest late arrival %.3f ns, floor %.3f ns" [dict size $leaves] $latest $floor]
-set stages {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
+puts [format "eco: %d clk leaves, latest late arrival %.3f ns, %d stream port registers" \
+  [dict size $leaves] $latest [dict size $stream_pins]]
+set stages {sg13g2_buf_2 sg13g2_buf_4}
 set added 0
 dict for {net_name sinks} $leaves {
+  set floor [expr {$latest - 0.45}]
+  foreach sink $sinks {
+    if {[dict exists $stream_pins $sink]} { set floor [tcl::mathfunc::max $floor 2.55] }
+  }
   set earliest [tcl::mathfunc::min {*}[late_arrivals $sinks]]
   if {$earliest >= $floor} continue
   set start $earliest

@@ -73,7 +73,7 @@ placement parasitics, so those slacks are estimates.
      - 0 (router and kit deck)
      - 1,042,286 um2 of cells
    * - `Sign-off on the final layout <signoff-final-layout.rst>`_
-     - this commit
+     - 71cff37
      - GDS, whole sign-off
      - -0.460
      - -3.94
@@ -81,3 +81,30 @@ placement parasitics, so those slacks are estimates.
      - 0
      - 0 (router and kit deck)
      - 1,053,400 um2 of cells
+   * - `Flow before the routed ECO <routed-eco.rst>`_
+     - 193e927
+     - GDS, timing sign-off
+     - -0.316
+     - -1.493
+     - -0.0007 (fast, every mode)
+     - 0
+     - 0 (router)
+     - -
+   * - `First routed ECO, delay cells on clk leaves <routed-eco.rst>`_
+     - 193e927
+     - GDS, sign-off stopped after timing
+     - -0.357
+     - -2.128
+     - -0.094 (slow)
+     - 0
+     - 0 (router)
+     - -
+   * - `Routed ECO with sign-off parasitics <routed-eco.rst>`_
+     - this commit
+     - GDS, whole sign-off
+     - -0.209
+     - -0.621
+     - met
+     - 0
+     - 0 (router and kit deck)
+     - 1,053,900 um2 of cells
