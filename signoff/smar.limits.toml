@@ -89,3 +89,9 @@ max = 128
 [[goal]]
 figure = "bench_max_decision_loop_cycles"
 max = 8
+
+# outline fixed at RTL freeze: die 2,268.0 x 1,417.5 um, 1.6:1, 54% of the core
+[[goal]]
+figure = "die_area_um2"
+min = 3214800
+max = 3215000

@@ -91,8 +91,6 @@ Open, each with its figure in `signoff/pending`:
 - The bench never sees a failing memory or the macros' rule around a
   `BIST_EN` change (an assertion in the SRAM wrappers checks that).
 - Four control mutants survive.
-- The locked sign-off limits carry no outline. The floorplan check holds
-  the die to 2,268.0 x 1,417.5 um.
 
 ## Use
 
