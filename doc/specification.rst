@@ -310,6 +310,16 @@ synthesis, and the block period of 87 cycles is the same at every value.
 Lanes beyond four gain nothing, since ``out_*`` moves one beat of four
 pixels a cycle.
 
+The blend is a pipeline of four stages, which advance together. The
+first reads the compensated pixels of a step while the current buffer
+registers the current ones, the second clamps the luma difference d, the
+third looks up the weight w, and the fourth mixes luma and chroma. The
+current pixels come over a long wire from the current buffer, so the
+weight lookup has a stage of its own. A cleaned pixel reaches the
+packing buffer four cycles after its read. The last stage passes a step
+on only while at most three pixels wait there for a beat, and otherwise
+every stage holds.
+
 Clocks, resets and modes
 ------------------------
 
@@ -491,6 +501,12 @@ Buffers
    * - ``vout_*`` buffer
      - 2-beat skid buffer and a packing register, 5 vectors
      - Every output comes from a flip-flop, and a beat carries two vectors
+   * - Blend packing buffer
+     - ``BLEND_LANES`` + 4 - gcd(``BLEND_LANES``, 4) pixels x 16 bits, 4
+       pixels at two lanes
+     - A step of ``BLEND_LANES`` pixels enters only while at most three
+       pixels wait, and the pixels waiting are always a multiple of
+       gcd(``BLEND_LANES``, 4)
 
 The blend of block x-1 runs after the compensated read, which follows
 the L candidate of block x. With ``cur_*`` never stalling, the 16 beats
@@ -539,6 +555,13 @@ the clock tree and repair come on top of the 54%. The plan's estimate
 before synthesis was 0.65 mm2 of cells and a core of about 2,110 um by
 1,320 um. The scan flip-flops alone take 0.51 mm2, so the cells came out
 24% larger.
+
+The blend's fourth stage and the BIST collar registers kept at every
+memory came after the freeze and are not in the table. The ORFS floorplan
+stage with them, at ``BLEND_LANES`` = 2, has 242 more cells than the
+same stage before them, tie cells aside, and 11,270 um2 more cell area,
+with 8,231 scan flip-flops. That is an estimate of 54.4% of the same
+core.
 
 Floorplan
 ~~~~~~~~~

@@ -36,6 +36,13 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $
 export SYNTH_HDL_FRONTEND = slang
 export ABC_AREA = 1
 
+# Keep every register under its RTL name and encoding, so that the final
+# netlist can be compared with the RTL register by register. The hook maps
+# unpacked arrays to flip-flops an element at a time, and -nofsm leaves the
+# state machines as written. synth.tcl adds -flatten itself.
+export SYNTH_CANONICALIZE_TCL = $(SMAR_ROOT)/flow/synth_canonicalize.tcl
+export SYNTH_ARGS = -nofsm
+
 # The SDC sets its periods through variables, which the platform's search
 # for the clock period does not read.
 export ABC_CLOCK_PERIOD_IN_PS = 7500

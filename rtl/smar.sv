@@ -107,6 +107,8 @@ module smar #(
   logic [7:0]  field_blocks;
   logic [9:0]  field_lines;
   logic        field_no_prev;
+  logic [7:0]  last_column;
+  logic [6:0]  last_row;
   logic [7:0]  penalty_spatial;
   logic [7:0]  penalty_update;
   logic [7:0]  penalty_temporal;
@@ -334,8 +336,9 @@ module smar #(
     .rst_n             (clk_rst_n),
     .field_start       (field_start),
     .field_blocks      (field_blocks),
-    .field_lines       (field_lines),
     .field_no_prev     (field_no_prev),
+    .last_column       (last_column),
+    .last_row          (last_row),
     .pan_vector        (pan_vector),
     .bist_stop         (bist_stop),
     .winner_valid      (winner_valid),
@@ -367,7 +370,6 @@ module smar #(
   logic [3:0]   select_line;
   logic [35:0]  luma_select;
   logic [39:0]  chroma_select;
-  logic [1:0]   select_fraction_x;
   logic [1:0]   select_fraction_y;
   logic [2:0]   select_chroma_fraction;
   logic [3:0]   select_row_limit;
@@ -385,6 +387,8 @@ module smar #(
     .field_blocks           (field_blocks),
     .field_lines            (field_lines),
     .field_no_prev          (field_no_prev),
+    .last_column            (last_column),
+    .last_row               (last_row),
     .bist_stop              (bist_stop),
     .datapath_idle          (datapath_idle),
     .cur_port_move          (cur_valid & cur_ready),
@@ -408,7 +412,6 @@ module smar #(
     .select_line            (select_line),
     .luma_select            (luma_select),
     .chroma_select          (chroma_select),
-    .select_fraction_x      (select_fraction_x),
     .select_fraction_y      (select_fraction_y),
     .select_chroma_fraction (select_chroma_fraction),
     .select_row_limit       (select_row_limit),
@@ -447,7 +450,6 @@ module smar #(
     .select_line            (select_line),
     .luma_select            (luma_select),
     .chroma_select          (chroma_select),
-    .select_fraction_x      (select_fraction_x),
     .select_fraction_y      (select_fraction_y),
     .select_chroma_fraction (select_chroma_fraction),
     .select_row_limit       (select_row_limit),

@@ -11,6 +11,7 @@ module smar_bist_collar #(
   input  logic [7:0]       bist_address,
   input  logic             bist_data,
   input  logic             bist_clear,
+  // One copy in every collar, which splits the broadcast's load over the macros
   output logic             macro_bist_en,
   output logic             macro_bist_read,
   output logic             macro_bist_write,
@@ -20,6 +21,7 @@ module smar_bist_collar #(
   output logic             fail
 );
 
+  // One copy in every collar, so that the data pins and the compare stay at the macro
   logic data_q;
   logic read_delay_q;
   logic read_check_q;

@@ -38,7 +38,14 @@ module smar_blend #(
 );
 
   localparam int LAST_COUNT = 64 - (STEPS - 1) * LANES;
-  localparam int SLOTS = LANES + 3;
+
+  // The slot count moves in units of gcd(LANES, 4), and a step is taken
+  // only while at most three slots stay filled, so the buffer never holds
+  // more than LANES + 4 - UNIT pixels.
+  localparam int UNIT = (LANES % 4 == 0) ? 4 : ((LANES % 2 == 0) ? 2 : 1);
+  localparam int SLOTS = LANES + 4 - UNIT;
+  localparam int BEAT_UNITS = 4 / UNIT;
+  localparam int COUNT_BITS = $clog2(SLOTS / UNIT + 1);
 
   // Mix (a (16 - w) + b w + 8) / 16 as a sum of selects by the weight bits
   function automatic logic [7:0] mix(
@@ -118,7 +125,6 @@ module smar_blend #(
 
   // Read compensated pixels beside the current ones
   logic       lane1_valid;
-  logic [3:0] lane1_count;
   logic [3:0] lane1_error;
   logic [7:0] comp_luma1 [LANES];
   logic [7:0] comp_chroma1 [LANES];
@@ -146,7 +152,6 @@ module smar_blend #(
 
   always_ff @(posedge clk) begin
     if (blend_read) begin
-      lane1_count <= last_step ? 4'(LAST_COUNT) : 4'(LANES);
       lane1_error <= error_level;
       for (int lane = 0; lane < LANES; lane++) begin
         comp_luma1[lane] <= lane_choice[lane][blend_step][7:0];
@@ -155,10 +160,10 @@ module smar_blend #(
     end
   end
 
-  // Look up the weight from block error and pixel difference
+  // Clamp the luma difference to the current pixels
   logic       lane2_valid;
-  logic [3:0] lane2_count;
-  logic [4:0] weight2 [LANES];
+  logic [3:0] lane2_error;
+  logic [3:0] difference_level2 [LANES];
   logic [7:0] comp_luma2 [LANES];
   logic [7:0] comp_chroma2 [LANES];
   logic [7:0] current_luma2 [LANES];
@@ -174,19 +179,13 @@ module smar_blend #(
 
   always_ff @(posedge clk) begin
     if (advance & lane1_valid) begin
-      lane2_count <= lane1_count;
+      lane2_error <= lane1_error;
       for (int lane = 0; lane < LANES; lane++) begin
         logic [7:0] current_luma;
         logic [5:0] difference;
-        logic [3:0] difference_level;
-        logic [4:0] level_sum;
-        logic [3:0] index;
         current_luma = current_pixels[16*lane +: 8];
         difference = 6'(((comp_luma1[lane] > current_luma) ? comp_luma1[lane] - current_luma : current_luma - comp_luma1[lane]) >> 2);
-        difference_level = (difference > 6'd15) ? 4'd15 : difference[3:0];
-        level_sum = 5'(lane1_error) + 5'(difference_level);
-        index = (level_sum > 5'd15) ? 4'd15 : level_sum[3:0];
-        weight2[lane] <= field_no_prev ? 5'd0 : weights[5*index +: 5];
+        difference_level2[lane] <= (difference > 6'd15) ? 4'd15 : difference[3:0];
         comp_luma2[lane] <= comp_luma1[lane];
         comp_chroma2[lane] <= comp_chroma1[lane];
         current_luma2[lane] <= current_luma;
@@ -195,10 +194,13 @@ module smar_blend #(
     end
   end
 
-  // Mix luma and chroma
-  logic        lane3_valid;
-  logic [3:0]  lane3_count;
-  logic [15:0] cleaned3 [LANES];
+  // Look up the weight from block error and pixel difference
+  logic       lane3_valid;
+  logic [4:0] weight3 [LANES];
+  logic [7:0] comp_luma3 [LANES];
+  logic [7:0] comp_chroma3 [LANES];
+  logic [7:0] current_luma3 [LANES];
+  logic [7:0] current_chroma3 [LANES];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -210,39 +212,96 @@ module smar_blend #(
 
   always_ff @(posedge clk) begin
     if (advance & lane2_valid) begin
-      lane3_count <= lane2_count;
       for (int lane = 0; lane < LANES; lane++) begin
-        cleaned3[lane] <= {mix(current_chroma2[lane], comp_chroma2[lane], weight2[lane]), mix(current_luma2[lane], comp_luma2[lane], weight2[lane])};
+        logic [4:0] level_sum;
+        logic [3:0] index;
+        level_sum = 5'(lane2_error) + 5'(difference_level2[lane]);
+        index = (level_sum > 5'd15) ? 4'd15 : level_sum[3:0];
+        weight3[lane] <= field_no_prev ? 5'd0 : weights[5*index +: 5];
+        comp_luma3[lane] <= comp_luma2[lane];
+        comp_chroma3[lane] <= comp_chroma2[lane];
+        current_luma3[lane] <= current_luma2[lane];
+        current_chroma3[lane] <= current_chroma2[lane];
       end
     end
   end
 
-  // Pack four pixels a beat
-  logic [15:0] slots [SLOTS];
-  logic [3:0]  slot_count;
-  logic        emit;
-  logic [3:0]  base;
-  logic        append;
+  // Mix luma and chroma
+  logic        lane4_valid;
+  logic [15:0] cleaned4 [LANES];
 
-  assign out_valid = (slot_count >= 4'd4) & ~bist_stop;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane4_valid <= 1'b0;
+    end else if (advance) begin
+      lane4_valid <= lane3_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance & lane3_valid) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        cleaned4[lane] <= {mix(current_chroma3[lane], comp_chroma3[lane], weight3[lane]), mix(current_luma3[lane], comp_luma3[lane], weight3[lane])};
+      end
+    end
+  end
+
+  // Count the pixels of each step. Only a short last step needs a flag
+  // carried down the lanes, since the count is otherwise always LANES.
+  logic [COUNT_BITS-1:0] append_count;
+
+  if (LAST_COUNT == LANES) begin : g_equal_steps
+    assign append_count = COUNT_BITS'(LANES / UNIT);
+  end else begin : g_short_last_step
+    logic lane1_last;
+    logic lane2_last;
+    logic lane3_last;
+    logic lane4_last;
+
+    always_ff @(posedge clk) begin
+      if (blend_read) begin
+        lane1_last <= last_step;
+      end
+      if (advance & lane1_valid) begin
+        lane2_last <= lane1_last;
+      end
+      if (advance & lane2_valid) begin
+        lane3_last <= lane2_last;
+      end
+      if (advance & lane3_valid) begin
+        lane4_last <= lane3_last;
+      end
+    end
+
+    assign append_count = lane4_last ? COUNT_BITS'(LAST_COUNT / UNIT) : COUNT_BITS'(LANES / UNIT);
+  end
+
+  // Pack four pixels a beat, counting slots in units
+  logic [15:0]           slots [SLOTS];
+  logic [COUNT_BITS-1:0] slot_count;
+  logic                  emit;
+  logic [COUNT_BITS-1:0] base;
+  logic                  append;
+
+  assign out_valid = (slot_count >= COUNT_BITS'(BEAT_UNITS)) & ~bist_stop;
   assign emit = out_valid & out_ready;
-  assign base = emit ? slot_count - 4'd4 : slot_count;
-  assign advance = ~bist_stop & (~lane3_valid | (base <= 4'd3));
-  assign append = lane3_valid & advance;
+  assign base = emit ? slot_count - COUNT_BITS'(BEAT_UNITS) : slot_count;
+  assign advance = ~bist_stop & (~lane4_valid | (base < COUNT_BITS'(BEAT_UNITS)));
+  assign append = lane4_valid & advance;
   assign out_data = {slots[3], slots[2], slots[1], slots[0]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      slot_count <= 4'd0;
+      slot_count <= '0;
     end else begin
-      slot_count <= base + (append ? lane3_count : 4'd0);
+      slot_count <= base + (append ? append_count : '0);
     end
   end
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLOTS; s++) begin
-      if (append && (s >= int'(base)) && (s < int'(base) + LANES)) begin
-        slots[s] <= cleaned3[s - int'(base)];
+      if (append && (s >= UNIT * int'(base)) && (s < UNIT * int'(base) + LANES)) begin
+        slots[s] <= cleaned4[s - UNIT * int'(base)];
       end else if (emit && (s + 4 < SLOTS)) begin
         slots[s] <= slots[s + 4];
       end

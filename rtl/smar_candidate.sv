@@ -7,8 +7,9 @@ module smar_candidate (
   // field working copies
   input  logic         field_start,
   input  logic [7:0]   field_blocks,
-  input  logic [9:0]   field_lines,
   input  logic         field_no_prev,
+  input  logic [7:0]   last_column,
+  input  logic [6:0]   last_row,
   input  logic [15:0]  pan_vector,
   input  logic         bist_stop,
 
@@ -82,20 +83,14 @@ module smar_candidate (
     return clamp_vector(10'($signed(vector[8:0])), 8'($signed(vector[15:9])));
   endfunction
 
-  // field constants
-  logic [7:0]  last_column;
-  logic [6:0]  last_row;
+  // Wait two cycles after a field start for the field constants
   logic [1:0]  start_delay;
   logic        field_begin;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      last_column <= 8'd0;
-      last_row <= 7'd0;
       start_delay <= 2'd0;
     end else begin
-      last_column <= field_blocks - 8'd1;
-      last_row <= 7'((11'(field_lines) + 11'd7) >> 3) - 7'd1;
       start_delay <= {start_delay[0], field_start};
     end
   end

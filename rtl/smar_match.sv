@@ -11,7 +11,6 @@ module smar_match (
   input  logic [3:0]   select_line,
   input  logic [35:0]  luma_select,
   input  logic [39:0]  chroma_select,
-  input  logic [1:0]   select_fraction_x,
   input  logic [1:0]   select_fraction_y,
   input  logic [2:0]   select_chroma_fraction,
   input  logic [3:0]   select_row_limit,
@@ -65,7 +64,6 @@ module smar_match (
   logic       column_valid;
   logic [3:0] column_group;
   logic [3:0] column_line;
-  logic [1:0] column_fraction_x;
   logic [1:0] column_fraction_y;
   logic [2:0] column_chroma_fraction;
   logic [3:0] column_row_limit;
@@ -84,7 +82,6 @@ module smar_match (
     if (select_valid) begin
       column_group <= select_group;
       column_line <= select_line;
-      column_fraction_x <= select_fraction_x;
       column_fraction_y <= select_fraction_y;
       column_chroma_fraction <= select_chroma_fraction;
       column_row_limit <= select_row_limit;
@@ -124,7 +121,7 @@ module smar_match (
       horizontal_fraction_y <= column_fraction_y;
       horizontal_row_limit <= column_row_limit;
       for (int i = 0; i < 8; i++) begin
-        luma_sum[i] <= 10'(mix_quarter(11'(column_luma[i]), 11'(column_luma[i+1]), column_fraction_x, 5'd0));
+        luma_sum[i] <= 10'(mix_quarter(11'(column_luma[i]), 11'(column_luma[i+1]), column_chroma_fraction[1:0], 5'd0));
         luma_previous[i] <= luma_sum[i];
         current_row[i] <= current_luma[8*i +: 8];
       end

@@ -64,6 +64,7 @@ module smar_registers (
   logic [4:0]  weight_q [16];
   logic [7:0]  field_count_q;
   logic [7:0]  loop_max_q;
+  logic [3:0]  field_blocks_high;
 
   // bring the cfg_clk side in
   smar_sync u_request_sync (
@@ -213,10 +214,13 @@ module smar_registers (
     end
   end
 
-  // load the working copies at field start
+  // Load the working copies at field start. A row has a multiple of 16
+  // blocks, so only the high bits of field_blocks are registered.
+  assign field_blocks = {field_blocks_high, 4'b0000};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      field_blocks <= 8'd240;
+      field_blocks_high <= 4'hF;
       field_lines <= 10'd540;
       field_no_prev <= 1'b1;
       penalty_spatial <= 8'h08;
@@ -226,7 +230,7 @@ module smar_registers (
       penalty_global <= 8'h18;
       pan_vector <= '0;
     end else if (field_start) begin
-      field_blocks <= {(width_q == 4'd0) ? 4'd1 : width_q, 4'b0};
+      field_blocks_high <= (width_q == 4'd0) ? 4'd1 : width_q;
       field_lines <= (height_q < 10'd16) ? 10'd16 : height_q;
       field_no_prev <= no_prev_q;
       penalty_spatial <= penalty_q[7:0];

@@ -8,6 +8,8 @@ module smar_sequencer (
   input  logic [7:0]   field_blocks,
   input  logic [9:0]   field_lines,
   input  logic         field_no_prev,
+  output logic [7:0]   last_column,
+  output logic [6:0]   last_row,
 
   // memory BIST
   input  logic         bist_stop,
@@ -41,7 +43,6 @@ module smar_sequencer (
   output logic [3:0]   select_line,
   output logic [35:0]  luma_select,
   output logic [39:0]  chroma_select,
-  output logic [1:0]   select_fraction_x,
   output logic [1:0]   select_fraction_y,
   output logic [2:0]   select_chroma_fraction,
   output logic [3:0]   select_row_limit,
@@ -71,12 +72,12 @@ module smar_sequencer (
   output logic [7:0]   loop_cycles
 );
 
+  // The luma's horizontal fraction is the chroma fraction's low two bits
   typedef struct packed {
     logic [3:0]  group;
     logic [11:0] column_start;
     logic        luma_shift;
     logic [11:0] line_start;
-    logic [1:0]  fraction_x;
     logic [1:0]  fraction_y;
     logic [2:0]  chroma_fraction;
   } prepare_t;
@@ -88,10 +89,35 @@ module smar_sequencer (
     logic [2:0]  rotation;
     logic [7:0]  luma_offset;
     logic [7:0]  chroma_offset;
-    logic [1:0]  fraction_x;
     logic [1:0]  fraction_y;
     logic [2:0]  chroma_fraction;
   } params_t;
+
+  // The loop candidates, global and best, are never the compensated group.
+  // Their luma shift is clear, so the luma offset equals the chroma offset,
+  // and the top bit of the chroma fraction is bit 0 of the first column.
+  typedef struct packed {
+    logic [11:0] column_start;
+    logic [11:0] line_start;
+    logic [1:0]  fraction_y;
+    logic [1:0]  fraction_x;
+  } loop_prepare_t;
+
+  typedef struct packed {
+    logic [11:0] line_next;
+    logic [2:0]  word_group;
+    logic [2:0]  rotation;
+    logic [7:0]  offset;
+    logic [1:0]  fraction_y;
+    logic [1:0]  fraction_x;
+  } loop_params_t;
+
+  // The banks share the line, and bank 7 always reads word_group, because
+  // the rotation is at most 7
+  typedef struct packed {
+    logic [4:0]      line;
+    logic [6:0][2:0] word;
+  } address_t;
 
   typedef struct packed {
     logic [3:0] group;
@@ -101,7 +127,6 @@ module smar_sequencer (
     logic [7:0] luma_offset;
     logic [7:0] chroma_offset;
     logic [2:0] rotation;
-    logic [1:0] fraction_x;
     logic [1:0] fraction_y;
     logic [2:0] chroma_fraction;
     logic       loop_start;
@@ -146,21 +171,19 @@ module smar_sequencer (
     result.column_start = (group == COMP_GROUP) ? base_column + pair_x : base_column + integer_x;
     result.luma_shift = (group == COMP_GROUP) & vx[2];
     result.line_start = base_line + integer_y;
-    result.fraction_x = vx[1:0];
     result.fraction_y = vy[1:0];
     result.chroma_fraction = vx[2:0];
     return result;
   endfunction
 
-  // Form the eight bank addresses of a line read from its first word
-  function automatic logic [63:0] bank_addresses(
-    input logic [4:0] line,
+  // Form the first words of banks 0 to 6 for a line read
+  function automatic logic [6:0][2:0] bank_words(
     input logic [2:0] word_group,
     input logic [2:0] rotation
   );
-    logic [63:0] result;
-    for (int bank = 0; bank < 8; bank++) begin
-      result[8*bank +: 8] = {line, word_group + 3'(bank < int'(rotation))};
+    logic [6:0][2:0] result;
+    for (int bank = 0; bank < 7; bank++) begin
+      result[bank] = word_group + 3'(bank < int'(rotation));
     end
     return result;
   endfunction
@@ -215,58 +238,106 @@ module smar_sequencer (
     result.rotation = word_start[2:0];
     result.luma_offset = chroma_offset + {7'd0, first.luma_shift};
     result.chroma_offset = chroma_offset;
-    result.fraction_x = first.fraction_x;
     result.fraction_y = first.fraction_y;
     result.chroma_fraction = first.chroma_fraction;
     return result;
   endfunction
 
   // Derive the bank addresses of the first line
-  function automatic logic [63:0] prepare_address(
+  function automatic address_t prepare_address(
     input logic [11:0] column_start,
     input logic [11:0] line_start,
     input logic [9:0]  word_limit,
     input logic [9:0]  last_line
   );
     logic [5:0] word_low;
+    address_t   result;
     word_low = 6'(word_start_of(column_start, word_limit));
-    return bank_addresses(clamp_line(line_start, last_line), word_low[5:3], word_low[2:0]);
+    result.line = clamp_line(line_start, last_line);
+    result.word = bank_words(word_low[5:3], word_low[2:0]);
+    return result;
   endfunction
 
-  // Register the field constants
-  logic [7:0]  last_column;
+  // Convert between the loop candidates' fields and the full ones
+  function automatic loop_prepare_t loop_prepare_of(input prepare_t first);
+    loop_prepare_t result;
+    result.column_start = first.column_start;
+    result.line_start = first.line_start;
+    result.fraction_y = first.fraction_y;
+    result.fraction_x = first.chroma_fraction[1:0];
+    return result;
+  endfunction
+
+  function automatic prepare_t prepare_of(input loop_prepare_t first);
+    prepare_t result;
+    result.group = 4'd0;
+    result.column_start = first.column_start;
+    result.luma_shift = 1'b0;
+    result.line_start = first.line_start;
+    result.fraction_y = first.fraction_y;
+    result.chroma_fraction = {first.column_start[0], first.fraction_x};
+    return result;
+  endfunction
+
+  function automatic loop_params_t loop_params_of(input params_t params);
+    loop_params_t result;
+    result.line_next = params.line_next;
+    result.word_group = params.word_group;
+    result.rotation = params.rotation;
+    result.offset = params.chroma_offset;
+    result.fraction_y = params.fraction_y;
+    result.fraction_x = params.chroma_fraction[1:0];
+    return result;
+  endfunction
+
+  function automatic params_t params_of(input loop_params_t params);
+    params_t result;
+    result.group = 4'd0;
+    result.line_next = params.line_next;
+    result.word_group = params.word_group;
+    result.rotation = params.rotation;
+    result.luma_offset = params.offset;
+    result.chroma_offset = params.offset;
+    result.fraction_y = params.fraction_y;
+    result.chroma_fraction = {params.offset[0], params.fraction_x};
+    return result;
+  endfunction
+
+  // Register the field constants. field_blocks is a multiple of 16, so the
+  // low bits of the column and block limits are constant and only the high
+  // bits are registered.
+  logic [3:0]  last_column_high;
   logic [9:0]  last_line;
   logic [7:0]  row_count;
-  logic [6:0]  last_row;
+  logic [10:0] last_block_high;
+  logic [3:0]  full_row_limit;
   logic [9:0]  word_limit;
   logic [14:0] last_block;
   logic [13:0] vin_last_beat;
   logic [13:0] vin_before_last;
-  logic [3:0]  full_row_limit;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      last_column <= 8'd0;
+      last_column_high <= 4'd0;
       last_line <= 10'd0;
       row_count <= 8'd0;
-      last_row <= 7'd0;
-      word_limit <= 10'd0;
-      last_block <= 15'd0;
-      vin_last_beat <= 14'd0;
-      vin_before_last <= 14'd0;
+      last_block_high <= 11'd0;
       full_row_limit <= 4'd8;
     end else begin
-      last_column <= field_blocks - 8'd1;
+      last_column_high <= field_blocks[7:4] - 4'd1;
       last_line <= field_lines - 10'd1;
       row_count <= 8'((11'(field_lines) + 11'd7) >> 3);
-      last_row <= 7'(row_count - 8'd1);
-      word_limit <= {field_blocks, 2'b00} - 10'd8;
-      last_block <= 15'(row_count * field_blocks) - 15'd1;
-      vin_last_beat <= last_block[14:1];
-      vin_before_last <= last_block[14:1] - 14'd1;
+      last_block_high <= 11'(row_count * field_blocks[7:4]) - 11'd1;
       full_row_limit <= (field_lines[2:0] == 3'd0) ? 4'd8 : {1'b0, field_lines[2:0]};
     end
   end
+
+  assign last_column = {last_column_high, 4'hF};
+  assign last_row = last_line[9:3];
+  assign word_limit = {last_column_high, 6'b111000};
+  assign last_block = {last_block_high, 4'hF};
+  assign vin_last_beat = {last_block_high, 3'b111};
+  assign vin_before_last = {last_block_high, 3'b110};
 
   // Count stream beats one cycle behind the ports, so that a port valid only selects
   logic [3:0]  cur_beat;
@@ -407,18 +478,18 @@ module smar_sequencer (
   logic        job_launch;
   logic [15:0] job_vector;
   logic [7:0]  job_column;
-  logic        prepare_valid;
-  logic        prepare_loop;
-  prepare_t    prepare_stage;
-  logic        next_valid;
-  params_t     next_params;
-  logic [63:0] next_address;
-  params_t     global_params;
-  logic [63:0] global_address;
-  logic        best_stage_valid;
-  prepare_t    best_stage;
-  params_t     best_params;
-  logic [63:0] best_address;
+  logic          prepare_valid;
+  logic          prepare_loop;
+  prepare_t      prepare_stage;
+  logic          next_valid;
+  params_t       next_params;
+  address_t      next_address;
+  loop_params_t  global_params;
+  address_t      global_address;
+  logic          best_stage_valid;
+  loop_prepare_t best_stage;
+  loop_params_t  best_params;
+  address_t      best_address;
 
   // current read group
   params_t     current;
@@ -438,7 +509,7 @@ module smar_sequencer (
   logic        group_done;
   logic        skip_go;
   params_t     loop_params;
-  logic [63:0] loop_address;
+  address_t    loop_address;
   logic [15:0] start_needed;
   logic [15:0] next_needed;
 
@@ -476,7 +547,7 @@ module smar_sequencer (
   assign loop_issue = running & loop_wait & deciding_last;
   assign issue = line_issue | first_issue | loop_issue;
   assign group_done = line_issue & (current_lines == 4'd8);
-  assign loop_params = take_last ? global_params : best_params;
+  assign loop_params = params_of(take_last ? global_params : best_params);
   assign loop_address = take_last ? global_address : best_address;
   assign skip_go = (state == STATE_SKIP) & ~bist_stop & buffer_full[match_buffer] & vout_room & ~comp_busy;
 
@@ -541,14 +612,14 @@ module smar_sequencer (
       next_address <= prepare_address(prepare_stage.column_start, prepare_stage.line_start, word_limit, last_line);
     end
     if (prepare_valid & prepare_loop) begin
-      global_params <= prepare_second(prepare_stage, word_limit);
+      global_params <= loop_params_of(prepare_second(prepare_stage, word_limit));
       global_address <= prepare_address(prepare_stage.column_start, prepare_stage.line_start, word_limit, last_line);
     end
     if (best_update) begin
-      best_stage <= prepare_first(best_vector, block_column + 8'd1, block_row, 4'd0);
+      best_stage <= loop_prepare_of(prepare_first(best_vector, block_column + 8'd1, block_row, 4'd0));
     end
     if (best_stage_valid) begin
-      best_params <= prepare_second(best_stage, word_limit);
+      best_params <= loop_params_of(prepare_second(prepare_of(best_stage), word_limit));
       best_address <= prepare_address(best_stage.column_start, best_stage.line_start, word_limit, last_line);
     end
   end
@@ -710,16 +781,21 @@ module smar_sequencer (
       current <= next_params;
     end else if (loop_issue) begin
       current <= loop_params;
-      current.group <= 4'd0;
     end else if (line_issue) begin
       current.line_next <= current.line_next + 12'd1;
     end
   end
 
   // Register the port A address and the read tag
-  tag_t tag_issue;
-  tag_t tag_bank;
-  logic tag_bank_valid;
+  logic [4:0]      read_line;
+  logic [7:0][2:0] read_word;
+  tag_t            tag_issue;
+  tag_t            tag_bank;
+  logic            tag_bank_valid;
+
+  for (genvar bank = 0; bank < 8; bank++) begin : g_read_address
+    assign read_address[8*bank +: 8] = {read_line, read_word[bank]};
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -737,36 +813,36 @@ module smar_sequencer (
 
   always_ff @(posedge clk) begin
     if (loop_issue) begin
-      read_address <= loop_address;
+      read_line <= loop_address.line;
+      read_word <= {loop_params.word_group, loop_address.word};
       tag_issue.group <= 4'd0;
       tag_issue.line <= 4'd0;
       tag_issue.buffer <= next_buffer;
       tag_issue.luma_offset <= loop_params.luma_offset;
       tag_issue.chroma_offset <= loop_params.chroma_offset;
       tag_issue.rotation <= loop_params.rotation;
-      tag_issue.fraction_x <= loop_params.fraction_x;
       tag_issue.fraction_y <= loop_params.fraction_y;
       tag_issue.chroma_fraction <= loop_params.chroma_fraction;
     end else if (first_issue) begin
-      read_address <= next_address;
+      read_line <= next_address.line;
+      read_word <= {next_params.word_group, next_address.word};
       tag_issue.group <= next_params.group;
       tag_issue.line <= 4'd0;
       tag_issue.buffer <= match_buffer;
       tag_issue.luma_offset <= next_params.luma_offset;
       tag_issue.chroma_offset <= next_params.chroma_offset;
       tag_issue.rotation <= next_params.rotation;
-      tag_issue.fraction_x <= next_params.fraction_x;
       tag_issue.fraction_y <= next_params.fraction_y;
       tag_issue.chroma_fraction <= next_params.chroma_fraction;
     end else if (line_issue) begin
-      read_address <= bank_addresses(clamp_line(current.line_next, last_line), current.word_group, current.rotation);
+      read_line <= clamp_line(current.line_next, last_line);
+      read_word <= {current.word_group, bank_words(current.word_group, current.rotation)};
       tag_issue.group <= current.group;
       tag_issue.line <= current_lines;
       tag_issue.buffer <= match_buffer;
       tag_issue.luma_offset <= current.luma_offset;
       tag_issue.chroma_offset <= current.chroma_offset;
       tag_issue.rotation <= current.rotation;
-      tag_issue.fraction_x <= current.fraction_x;
       tag_issue.fraction_y <= current.fraction_y;
       tag_issue.chroma_fraction <= current.chroma_fraction;
     end
@@ -819,7 +895,6 @@ module smar_sequencer (
     select_line <= tag_bank.line;
     select_buffer <= tag_bank.buffer;
     select_row_limit <= tag_bank.row_limit;
-    select_fraction_x <= tag_bank.fraction_x;
     select_fraction_y <= tag_bank.fraction_y;
     select_chroma_fraction <= tag_bank.chroma_fraction;
     select_loop_end <= tag_bank.loop_end;

@@ -38,10 +38,10 @@ module smar_window (
   logic [5:0]  beat;
   logic        ref_move;
   logic        strip_done;
-  logic [2:0]  bank_pair;
+  logic [1:0]  bank_pair;
   logic [4:0]  beat_line;
 
-  logic [7:0]  write_enable;
+  logic [3:0]  write_enable;
   logic [7:0]  write_address;
   logic [63:0] write_data;
 
@@ -78,17 +78,16 @@ module smar_window (
 
   // Map the beat to line 8r-12+beat/2 modulo 32 and to its bank pair
   assign beat_line = {strip_row, 3'b000} + 5'd20 + beat[5:1];
-  assign bank_pair = {strip_column[0], beat[0], 1'b0};
+  assign bank_pair = {strip_column[0], beat[0]};
 
-  // Register port B write strobes
+  // Register port B write strobes, one for each pair of banks
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_enable <= 8'd0;
+      write_enable <= 4'd0;
     end else begin
-      write_enable <= 8'd0;
+      write_enable <= 4'd0;
       if (ref_move) begin
         write_enable[bank_pair] <= 1'b1;
-        write_enable[bank_pair + 3'd1] <= 1'b1;
       end
     end
   end
@@ -115,7 +114,7 @@ module smar_window (
       .read_enable   (read_enable),
       .read_address  (read_address[8*bank +: 8]),
       .read_dout     (dout),
-      .write_enable  (write_enable[bank]),
+      .write_enable  (write_enable[bank / 2]),
       .write_address (write_address),
       .write_data    (write_data[32*(bank % 2) +: 32]),
       .bist_en       (macro_bist_en),
