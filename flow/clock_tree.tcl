@@ -37,14 +37,18 @@ foreach net [$block getNets] {
 }
 
 # Lift every tree's mean arrival at the slow corner to the chip's common
-# insertion target of 2.7 ns, aimed 50 ps low because the latest sinks lie
-# about 0.2 ns above the mean and the limit is 3.0 ns. The arbiter and the
-# deinterlacer build their clk trees to the same figure, and in the test
-# modes the tester drives all three clocks together, so cfg_clk and tck get
-# it too. Delay stages go in at the root, longest first, and a stage that
-# overshoots is taken out again.
-set target 2.65
-set tolerance 0.1
+# insertion target of 2.7 ns. The arbiter and the deinterlacer build their
+# clk trees to the same figure, and in the test modes the tester drives all
+# three clocks together, so cfg_clk and tck get it too. Delay stages go in
+# at the root, longest first, and a stage that overshoots is taken out
+# again.
+# The placement estimate reads the mean 0.13 ns later than sign-off's
+# extraction of the routed tree (runs/parasitics-correlation.rst), so the
+# estimate is aimed at 2.78 ns for a routed mean near 2.65 ns. The stream
+# port registers then lie about 0.11 ns below and the latest sinks 0.14 ns
+# above the mean, inside the 2.4 to 3.0 ns window.
+set target 2.78
+set tolerance 0.05
 set stages {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_8}
 
 # Take a stage out again, its loads back on its input

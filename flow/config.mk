@@ -70,6 +70,13 @@ export MAX_ROUTING_LAYER = Metal5
 # Placement
 export PLACE_DENSITY = 0.60
 
+# Wire parasitics of the estimates, fitted to sign-off's extraction
+# (runs/parasitics-correlation.rst). The platform's figures read the worst
+# routed paths 0.3 ns better than sign-off, mainly because its vias have a
+# tenth of the extraction's resistance and its capacitance is not scaled
+# for the corner.
+export LAYER_PARASITICS_FILE = $(SMAR_ROOT)/flow/layer_rc.tcl
+
 # Repair slew and capacitance with margin. The estimates before routing
 # read the long nets at the macro pins well below the extracted figures
 # (bank read data at 92 fF against the 64 fF limit), so every repair aims
@@ -92,17 +99,25 @@ export PRE_DETAIL_PLACE_TCL = $(SMAR_ROOT)/flow/detail_place.tcl
 # across the die and left bank 7 about 0.35 ns late. Timing is repaired
 # in the hook, once the constraints have been read again against the built
 # tree and the root delay.
+# The builder picks sg13g2_buf_16 for every stage when left to choose. On
+# this tree that was 144,000 um2, and up to 60% of the cell area in the
+# packed bins over the current buffer, whose 48 gated beat clocks each get
+# a subtree. Leaves of sg13g2_buf_4 and a tree of sg13g2_buf_4 and _8 take
+# 79,000 um2 at the same insertion and skew.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 100 \
                  -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-                 -macro_clustering_size 4 -macro_clustering_max_diameter 100
+                 -macro_clustering_size 4 -macro_clustering_max_diameter 100 \
+                 -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
+                 -sink_clustering_buffer sg13g2_buf_4
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(SMAR_ROOT)/flow/clock_tree.tcl
 export HOLD_SLACK_MARGIN = 0.08
 
-# Repair setup with 0.4 ns to spare. The estimates before extraction read
-# the worst paths about 0.5 ns better than sign-off's extracted timing
-# (+0.02 ns at global route against -0.47 ns in the first whole run).
-export SETUP_SLACK_MARGIN = 0.4
+# Repair setup with 0.15 ns to spare. With the fitted parasitics the
+# placement estimate still reads the worst path 0.13 ns better than
+# sign-off's extraction, and the global-route estimate 0.06 ns worse
+# (runs/parasitics-correlation.rst).
+export SETUP_SLACK_MARGIN = 0.15
 
 # Leave out the flow's metrics reports between stages, to save time
 export SKIP_REPORT_METRICS = 1

@@ -37,12 +37,12 @@ stage synth 1_1_yosys_canonicalize.rtlil "$(settings 'Samarinda-MAR flow setting
 stage floorplan 2_1_floorplan.odb "$(settings Floorplan Placement)" \
   flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl flow/tracks.tcl flow/fastroute.tcl
 stage place 3_1_place_gp_skip_io.odb "$(settings Placement 'Clock tree')" \
-  flow/tie_cells.tcl flow/detail_place.tcl flow/scan_stitch.tcl
+  flow/tie_cells.tcl flow/detail_place.tcl flow/scan_stitch.tcl flow/layer_rc.tcl
 stage cts 4_1_cts.odb "$(settings 'Clock tree' 'Routing and finishing')" \
   flow/clock_tree.tcl
 stage grt 5_1_grt.odb "$(settings 'Routing and finishing' '')"
 
 # Check the ECO against its script and the final layout that it starts from
 if [ -f "$results/6_final.odb" ]; then
-  stage eco ../eco/6_final.odb "" flow/eco.tcl "$results/6_final.odb"
+  stage eco ../eco/eco_rounds.status "" flow/eco.tcl flow/eco_rounds.sh "$results/6_final.odb"
 fi
