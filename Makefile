@@ -27,43 +27,63 @@ final:
 $(PLACED): place
 
 # Timing ECO on the routed layout, as a flow variant of its own that starts
-# from the final layout and the sign-off command's extraction of it
+# from the final layout and repairs it in rounds against the sign-off
+# command's extraction until slack and electrical checks pass there
 ECO = $(FLOW_WORK)/results/ihp-sg13g2/smar/eco
+ECO_STATUS = $(ECO)/eco_rounds.status
 
 eco: final
 	$(STALE)
-	if [ ! -f $(ECO)/6_final.odb ] || [ ! -f $(ECO)/6_final.gds ]; then \
-	  rm -rf $(ECO) && mkdir -p $(ECO) && \
-	  cp $(RESULTS)/6_final.odb $(ECO)/5_eco_start.odb && \
-	  cp $(RESULTS)/6_final.sdc $(ECO)/5_eco_start.sdc && \
-	  signoff run -j 8 signoff/smar.toml --only parasitics -D results=$(RESULTS) --out build/signoff/eco_start && \
-	  cp build/signoff/eco_start/parasitics/slow_1p08V_125C.spef $(ECO)/5_eco_start_slow.spef && \
-	  cp build/signoff/eco_start/parasitics/fast_1p32V_m40C.spef $(ECO)/5_eco_start_fast.spef && \
-	  cp $(RESULTS)/1_2_yosys.v $(RESULTS)/scan_chains.txt $(ECO)/ && \
-	  $(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_eco run && \
-	  test -f $(ECO)/6_1_fill.odb && \
-	  $(ORFS) FLOW_VARIANT=eco do-6_report do-gds && \
-	  test -f $(ECO)/6_final.gds; \
+	if [ ! -f $(ECO_STATUS) ]; then \
+	  flow/eco_rounds.sh $(RESULTS) $(ECO) $(ORFS) FLOW_VARIANT=eco; \
+	else \
+	  echo "eco: $$(cat $(ECO_STATUS))"; \
+	  grep -q '^met' $(ECO_STATUS); \
 	fi
 
-# Hand-off views: GDS, abstract, netlist, parasitics, chain order, and a
-# Liberty model and the constraints of each mode
+# Hand-off views, all from the ECO's final layout and the sign-off run that
+# judged it: GDS, abstract, netlists, that run's parasitics, the constraints
+# and a timing model of each mode at the slow and fast corners, the pin
+# table, the chain order and the TAP table. Every view is read back with the
+# tool that consumes it. The target builds no layout: run make signoff first,
+# or name another layout and sign-off run with ECO= and SIGNOFF_OUT=.
 HANDOFF = build/handoff
+SIGNOFF_OUT = build/signoff/smar
+HANDOFF_VERDICTS = PASS
+HANDOFF_JOBS = 2
+HANDOFF_DIE = 2268.0,1417.5
 MODES = func shift capture bist tap
+HANDOFF_CORNERS = slow_1p08V_125C fast_1p32V_m40C
+SPEF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
-handoff: eco
+handoff:
 	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)
+	mkdir -p $(HANDOFF)/work
+	date +%s > $(HANDOFF)/work/started
+	$(PYTHON_EXE) scripts/handoff_inputs.py --eco $(ECO) --signoff $(SIGNOFF_OUT) \
+	  --verdicts "$(HANDOFF_VERDICTS)" --record $(HANDOFF)/work/source.json
 	cp $(ECO)/6_final.gds $(HANDOFF)/smar.gds
-	cp $(ECO)/6_final.v $(HANDOFF)/smar.v
-	cp $(ECO)/6_final.spef $(HANDOFF)/smar.spef
-	cp $(ECO)/scan_chains.txt $(HANDOFF)/smar_scan_chains.txt
-	for mode in $(MODES); do \
-	  for corner in slow fast; do \
-	    SMAR_MODE=$$mode SMAR_CORNER=$$corner SMAR_HANDOFF=$(HANDOFF) SMAR_ODB=$(ECO)/6_final.odb \
-	      SMAR_SPEF=$(ECO)/6_final.spef openroad -no_init -exit scripts/handoff_view.tcl || exit 1; \
-	  done; \
+	cp $(SIGNOFF_OUT)/layout/final.v $(HANDOFF)/smar.v
+	cp $(SIGNOFF_OUT)/layout/final.pg.v $(HANDOFF)/smar_pg.v
+	for corner in $(SPEF_CORNERS); do \
+	  cp $(SIGNOFF_OUT)/parasitics/$$corner.spef $(HANDOFF)/smar_$$corner.spef || exit 1; \
 	done
+	SMAR_VIEW=lef SMAR_ODB=$(ECO)/6_final.odb SMAR_HANDOFF=$(HANDOFF) SMAR_LEF=$(HANDOFF)/work/raw.lef \
+	  openroad -no_init -no_splash -threads 1 -exit scripts/handoff_view.tcl
+	$(PYTHON_EXE) scripts/handoff_lef.py --raw $(HANDOFF)/work/raw.lef --tech $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+	  --layers Metal1,Metal2,Metal3,Metal4,Metal5,TopMetal1 --free TopMetal2 \
+	  --lef $(HANDOFF)/smar.lef --pins $(HANDOFF)/smar_pins.csv
+	for mode in $(MODES); do for corner in $(HANDOFF_CORNERS); do echo $$mode $$corner; done; done | \
+	  SMAR_ODB=$(ECO)/6_final.odb SMAR_HANDOFF=$(HANDOFF) SMAR_WORK=$(HANDOFF)/work \
+	  SMAR_PARASITICS=$(SIGNOFF_OUT)/parasitics PYTHON_EXE=$(PYTHON_EXE) \
+	  xargs -n 2 -P $(HANDOFF_JOBS) sh scripts/handoff_views.sh
+	SMAR_ODB=$(ECO)/6_final.odb SMAR_CHAIN_FILE=$(HANDOFF)/smar_scan_chains.csv \
+	  openroad -no_init -no_splash -threads 1 -exit scripts/handoff_chains.tcl
+	$(PYTHON_EXE) scripts/handoff_tap.py --netlist $(HANDOFF)/smar.v --out $(HANDOFF)/smar_tap.txt
+	$(PYTHON_EXE) scripts/handoff_readback.py --handoff $(HANDOFF) --signoff $(SIGNOFF_OUT) \
+	  --chains $(ECO)/scan_chains.txt --modes "$(MODES)" --die $(HANDOFF_DIE) --jobs $(HANDOFF_JOBS)
+	$(PYTHON_EXE) scripts/handoff_manifest.py --handoff $(HANDOFF) --source $(HANDOFF)/work/source.json \
+	  --seconds $$(( $$(date +%s) - $$(cat $(HANDOFF)/work/started) ))
 
 # Sign-off: the flow to GDS, the sign-off command, and the project's own
 # checks of what the command does not measure. Every step runs, and the
@@ -76,10 +96,14 @@ OWN_CHECKS = \
 	"python3 scripts/scan_shift.py" \
 	"python3 scripts/four_state.py" \
 	"scripts/clock_check.sh $(FINAL)" \
-	"scripts/power_sim.sh && openroad -no_init -no_splash -exit scripts/ir_drop.tcl"
+	"scripts/power_sim.sh && openroad -no_init -no_splash -exit scripts/ir_drop.tcl" \
+	"tests/cases/bist_fault.sh rtl" \
+	"tests/cases/bist_fault.sh netlist $(ECO)/6_final.v"
 
-signoff: eco
+signoff: final
 	@failed=""; \
+	$(MAKE) --no-print-directory eco || failed="$$failed eco"; \
+	test -f $(FINAL) || { echo "signoff: FAIL: no ECO layout"; exit 1; }; \
 	signoff run -j 8 signoff/smar.toml || failed="$$failed signoff"; \
 	for step in $(OWN_CHECKS); do \
 	  echo "signoff: $$step"; \

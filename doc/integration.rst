@@ -1,21 +1,372 @@
-Samarinda-MAR integration notes
+Samarinda-MAR integration guide
 ===============================
 
-Samarinda-MAR is one hard block (level and top module ``smar``) of
-2,268.0 um by 1,417.5 um (3.215 mm2), the outline fixed at RTL freeze. It sits between the memory arbiter and the deinterlacer, moves
-its pixels and vectors on five valid/ready streams to the arbiter on
-``clk``, takes its configuration through the register port on
-``cfg_clk``, and joins the chip's TAP chain on ``tck``. What is seen at
-the ports is defined in the Samarinda-MAR interface, and the floorplan
-and clock tree in the Samarinda-MAR specification, section Sizes and
-margins.
+Samarinda-MAR is one flat hard block (level and top module ``smar``) of
+2,268.0 um by 1,417.5 um (3.215 mm2), with the outline fixed at RTL freeze.
+It sits between the memory arbiter and the deinterlacer. It moves its
+pixels and vectors on five valid/ready streams to and from the arbiter on
+``clk``, takes its configuration through the register port on ``cfg_clk``,
+and joins the chip's TAP chain on ``tck``. What is seen at the ports is
+defined in the Samarinda-MAR interface, and the floorplan and clock tree in
+the Samarinda-MAR specification, section Sizes and margins. This guide
+tells you how to place, power, clock, constrain and test the block, and
+which views you receive.
 
-Memory arbiter
---------------
+Outline and layers
+------------------
+
+The origin of the block is its lower left corner, and the long edges face
+north and south. The block draws on Metal1 to Metal5 and TopMetal1 and
+contains no TopMetal2 and no TopVia2, because those belong to the chip.
+You can route TopMetal2 anywhere over the block.
+
+The abstract (``smar.lef``) obstructs the whole outline on Metal1 to
+Metal5 and TopMetal1, except each pin and a clearance of the layer's
+minimum spacing around it (0.21 um on Metal3 and Metal4, 1.64 um on
+TopMetal1). Reach a signal pin on its own layer from outside the outline,
+and a supply strap from TopMetal2 through TopVia2.
+
+The abstract carries no antenna figures, so ``check_antennas`` on the chip
+does not see the block's side of the nets that cross its edge. Place an
+``sg13g2_antennanp`` beside each of the block's inputs and beside each gate
+that a block output drives, and check antennas on the chip's GDS.
+
+Pins
+----
+
+Every signal pin is a 0.2 um wide rectangle that reaches 0.72 um into the
+outline from its edge. ``smar_pins.csv`` gives the name, direction, edge,
+layer, centre and size of every pin and supply strap, taken from the
+abstract. The north order is the arbiter's, and the floorplan check holds
+every pin to its edge and layer and the north pins to that order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Order
+   * - north
+     - Metal4
+     - 268, 7.2 um apart
+     - From west to east: ``vin_*``, ``vout_*``, ``cur_*``, ``clk``,
+       ``rst_n``, ``out_*``, ``ref_*``. Each stream runs valid, ready, then
+       data from bit 0 upwards, so ``clk`` is the 135th pin.
+   * - west
+     - Metal3
+     - 99, 3.78 um apart
+     - From north to south: ``cfg_clk``, ``cfg_rst_n``, ``cfg_req``,
+       ``cfg_we``, ``cfg_addr``, ``cfg_wdata``, ``cfg_ack``, ``cfg_rdata``,
+       ``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``, ``scan_en``,
+       ``scan_in``, ``scan_out``, each bus from bit 0 southwards
+   * - north to south
+     - TopMetal1
+     - ``VDD`` 41 straps, ``VSS`` 42 straps, 4 um wide
+     - Pairs at a pitch of 53.085 um, full height
+
+In the trial hand-off of the eco2 layout (the routed ECO of the run record
+Routed timing ECO), the north pins run from x = 169.44 um to 2,091.84 um
+and the west pins from y = 1,377.6 um down to 1,007.16 um.
+
+Power
+-----
+
+The block's grid has TopMetal1 straps (vertical) over the whole core and
+Metal5 straps (horizontal), which also cross the Metal4 supply pins of
+every macro (``VDD!`` and ``VDDARRAY!`` to VDD, ``VSS!`` to VSS). The
+standard-cell rails on Metal1 connect up through via stacks.
+
+Your TopMetal2 mesh must feed each rail at six via stacks, three at the
+north edge and three at the south edge, near x = W/6, W/2 and 5W/6 of the
+die width W, on the TopMetal1 strap of that rail nearest each point. These
+points are the sources of the block's IR drop analysis, so your via stacks
+must land on them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - x (um)
+     - y (um)
+   * - VDD
+     - 394.795, 1,137.985, 1,881.175
+     - 21.0 and 1,396.0
+   * - VSS
+     - 386.795, 1,129.985, 1,873.175
+     - 21.0 and 1,396.0
+
+The specification allows a static IR drop of at most 2% of the supply on
+each rail inside the block, measured from these points at 1.25 times the
+larger of the sustained workload's power and the power of the March test
+on all eleven macros. Your own drop from the supply to the feed points
+comes on top, so share out the chip's allowance with the block's 2%. On
+the eco2 layout the project's IR check read 1.204% at worst (VDD at the
+fast corner, 146.1 mW, which is 1.25 times the workload's power), and the
+sign-off run of that layout read 0.878% at the workload's own power. The
+same sign-off run gave 84.6 mW at the typical corner for the workload.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Frequency
+     - Relation
+   * - ``clk``
+     - 133.33 MHz (7.5 ns)
+     - Synchronous with the arbiter, half the DDR2-533 memory clock
+   * - ``cfg_clk``
+     - 50 MHz (20 ns)
+     - Asynchronous to ``clk`` and ``tck``
+   * - ``tck``
+     - 20 MHz (50 ns)
+     - Asynchronous to ``clk`` and ``cfg_clk``
+
+The stream budgets count from the block's own mean ``clk`` arrival, while
+the arbiter and the deinterlacer launch and capture on their own trees.
+You must therefore build the ``clk`` trees of the arbiter, this block and
+the deinterlacer to one common insertion target of 2.7 ns at the slow
+corner, counted from each tree's root (for this block, its ``clk`` pin),
+and deliver ``clk`` to the three roots with matched latency. Inside the
+block every register on a stream port path is built to a window of
+0.3 ns either side of the target (2.4 ns to 3.0 ns). The specification's
+limits for the block's ``clk`` tree are an insertion delay of at most
+3.0 ns and a skew within 0.6 ns over every sink, macro clock pins
+included. ``cfg_clk`` and ``tck`` are built to the same target, so that
+the test modes, which time the three clocks together, need no hold repair
+between them.
+
+On the eco2 layout the project's clock check read an insertion of
+2.610 ns and a skew of 0.389 ns at the slow corner (1.232 ns and 0.171 ns
+at the fast corner). The stream port registers arrived between 2.352 ns
+and 2.554 ns, so one register (``u_sequencer.release_limit[10]``) lies
+48 ps below the window. Each timing model carries the tree's latency from
+the clock pin as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs,
+which your tree builder can balance against.
+
+Port budgets
+------------
+
+Every mode is timed with ``sg13g2_buf_4`` driving every input and 20 fF on
+every output. The port budgets are the same in every mode. Each is the
+largest input or output delay with which the block is timed, counted from
+the mean arrival of the port's clock at the block's registers. The
+smallest is 0 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Budget
+   * - Streams and ``rst_n``
+     - ``clk``
+     - 3.0 ns
+   * - Register port, ``cfg_rst_n`` included
+     - ``cfg_clk``
+     - 10 ns
+   * - ``trst_n``, ``tms``, ``tdi``, ``tdo``, ``scan_en``, ``scan_in``,
+       ``scan_out``
+     - ``tck``
+     - 22 ns
+
+The modes differ in their periods and their case analysis. Setup
+uncertainty is 225 ps and hold uncertainty 50 ps, with 5% derates on cells
+and nets, early and late.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``clk``, ``cfg_clk``, ``tck``
+     - Case analysis
+     - Between the clocks
+   * - func
+     - 7.5, 20, 50 ns
+     - test_mode 0, ``scan_en`` 0, BIST enable 0
+     - Crossings bounded to 7.5 ns, no hold check
+   * - bist
+     - 7.5, 20, 50 ns
+     - test_mode 0, ``scan_en`` 0, BIST enable 1
+     - As func
+   * - tap
+     - 7.5, 20, 50 ns
+     - test_mode 0, ``scan_en`` 0, BIST start and enable free
+     - As func
+   * - shift
+     - 50, 50, 50 ns
+     - test_mode 1, ``scan_en`` 1
+     - Timed together, from one timing set
+   * - capture
+     - 50, 50, 50 ns
+     - test_mode 1, ``scan_en`` 0
+     - Timed together, from one timing set
+
+In func, bist and tap, ``trst_n`` into the BIST's synchronizer and
+``scan_in`` into the chain heads are bounded to 29.5 ns (the ``tck``
+budget plus one ``clk`` period). The hand-off SDC of each mode and corner
+(``smar_MODE_CORNER.sdc``) gives these constraints with every figure
+resolved. Each port delay there names, with ``-reference_pin``, the
+register whose clock arrival is nearest the mean at that corner, so the
+slow and fast files differ in those names.
+
+Resets
+------
+
+``rst_n``, ``cfg_rst_n`` and ``trst_n`` are active low and asserted
+asynchronously. ``rst_n`` and ``cfg_rst_n`` are released through
+synchronizers inside the block, so you can release them at any time.
+Each reset must be held for at least its minimum length with the clocks
+named below running. The lengths are the interface's, section Resets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Clocks running
+   * - ``rst_n``
+     - 80 ns
+     - ``clk`` and ``cfg_clk``
+   * - ``cfg_rst_n``
+     - 40 ns
+     - ``clk`` and ``cfg_clk``
+   * - ``trst_n``
+     - 50 ns
+     - ``clk``
+
+At power-up, start ``clk`` and ``cfg_clk``, hold all three resets for
+their minimum lengths, and release them in any order. After a March test,
+read the status first and then assert ``rst_n``, because ``rst_n`` clears
+the status and the test has overwritten the field in progress.
+
+TAP
+---
+
+The block's TAP follows IEEE 1149.1 and has no boundary register, because
+the chip's TAP owns the boundary. You chain it as one more device on the
+chip's chain: ``tck``, ``tms`` and ``trst_n`` come from the chip's test
+pins, ``tdi`` from the previous device, and ``tdo`` goes to the next. The
+block adds 4 bits to every instruction scan (Capture-IR loads 0001) and 1
+bit to every data scan in BYPASS. ``tdo`` changes on the falling edge of
+``tck`` and is driven low outside Shift-IR and Shift-DR, never left
+floating, so it must feed the next device directly and share no wire.
+After ``trst_n`` or Test-Logic-Reset the instruction is BYPASS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - IR
+     - Instruction
+     - Data register
+     - Action
+   * - 1111
+     - BYPASS
+     - bypass, 1 bit
+     -
+   * - 1000
+     - SCAN
+     - bypass, 1 bit
+     - test_mode is 1 from Update-IR until another instruction is loaded
+       or the TAP resets
+   * - 1001
+     - RUNBIST
+     - status, 12 bits
+     - The March test starts on the first entry to Run-Test/Idle after
+       Update-IR
+   * - any other
+     - BYPASS
+     - bypass, 1 bit
+     -
+
+Registers shift least significant bit first. Capture-DR of the status
+loads done in bit 0, the fail bits of window banks 0 to 7 in bits 1 to 8
+and those of vector memories 0 to 2 in bits 9 to 11, and every fail bit is
+captured as 0 while done is 0. ``smar_tap.txt`` names the macro instance
+behind each status bit. It is generated from the RTL at each hand-off and
+checked against the interface, section Test access port, which also gives
+the rules for starting and reading the March test.
+
+Test modes
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - How the tester enters it
+   * - func
+     - Release the resets, leave any instruction but SCAN in the block's
+       IR (BYPASS after ``trst_n``) and hold ``scan_en`` low.
+   * - tap
+     - Run instruction and data scans through the block with ``clk`` at
+       its functional period. This is func with the BIST start and enable
+       free, so that the entry to and exit from a March test are timed.
+   * - bist
+     - Load RUNBIST and enter Run-Test/Idle with ``clk`` running. The test
+       takes about 2,570 ``clk`` cycles. Read the 12-bit status with a
+       data scan until done is 1, then assert ``rst_n``.
+   * - shift
+     - Load SCAN and keep ``trst_n`` high for the whole test. Drive
+       ``clk``, ``cfg_clk`` and ``tck`` from one timing set at 50 ns, hold
+       ``scan_en`` high and shift the chains.
+   * - capture
+     - As shift, with ``scan_en`` low for the capture cycles.
+
+With test_mode high the reset synchronizers are bypassed and ``rst_n`` and
+``cfg_rst_n`` act directly. ``scan_out`` is 0 while test_mode is low.
+
+Scan chains
+-----------
+
+The block has eight chains from ``scan_in[i]`` to ``scan_out[i]``, with
+``scan_en`` selecting shift, and their lengths are within 2% of each
+other. The TAP's flip-flops are not on the chains, since they hold
+test_mode. Every flip-flop shifts on the rising edge of its clock. A
+lockup latch (``sg13g2_dllrq_1``) sits wherever a chain passes from the
+``clk`` tree to the ``cfg_clk`` tree or back. It is open while the
+launching clock is low and adds no shift cycle.
+
+The chains are stitched by placement, so their order changes with every
+layout. Generate your patterns from ``smar_scan_chains.csv`` of the same
+hand-off as the netlist. Each row is one element of a chain, in shift
+order from ``scan_in`` to ``scan_out``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Contents
+   * - ``chain``, ``scan_in``, ``scan_out``
+     - Chain number and its two ports
+   * - ``element``
+     - Position in the chain, lockup latches included, from 0 at
+       ``scan_in``
+   * - ``bit``
+     - Shift position of a flip-flop, from 0 at ``scan_in``; empty for a
+       latch. A chain of N flip-flops needs N shift cycles, and bit N-1
+       drives ``scan_out`` through the test_mode gate.
+   * - ``kind``, ``instance``, ``cell``
+     - ``flop`` or ``latch``, the instance as named in ``smar.v``
+       (without the escape character), and its cell
+   * - ``clock``
+     - The clock port behind the flip-flop's clock pin, or behind the
+       latch's enable
+
+In the eco2 trial hand-off the chains hold 1,005 or 1,006 flip-flops
+each (8,043 in all) and four lockup latches, one on each of chains 0
+to 3, and the order equals the one that the project's scan shift
+simulation passed on that layout.
+
+Arbiter and deinterlacer
+------------------------
 
 The arbiter serves the five streams from and to the field memory as
-below. Each stream carries its beats in the order given in the
-interface, section Streams.
+below. Each stream carries its beats in the order given in the interface,
+section Streams.
 
 .. list-table::
    :header-rows: 1
@@ -43,226 +394,118 @@ The reference of field f+1 is the cleaned output of field f as it left
 ``out_*``, never the decoder's copy of that field. The block takes the
 first ``cur_*`` beat of field f+1 only after the last ``out_*`` beat of
 field f has moved, and its ``ref_*`` and ``vin_*`` beats only after that,
-so the arbiter only has to write each line of field f before it reads
-that line back.
+so the arbiter only has to write each line of field f before it reads that
+line back.
 
-A field that starts with NO_PREV set (the first field after reset, and
-any field after a write of 1 to NO_PREV) takes no ``ref_*`` and no
-``vin_*`` beats. The arbiter must skip both fetches for such a field,
-because any beat that it offers would be taken as the first beat of the
-next field. The block gives no sign of NO_PREV at its ports, so the
-software that sets it must also tell the arbiter.
+A field that starts with NO_PREV set (the first field after reset, and any
+field after a write of 1 to NO_PREV) takes no ``ref_*`` and no ``vin_*``
+beats. The arbiter must skip both fetches for such a field, because any
+beat that it offers would be taken as the first beat of the next field.
+The block gives no sign of NO_PREV at its ports, so the software that sets
+it must also tell the arbiter.
 
 You can offer every stream at any time, because the block never takes a
 beat that it cannot store. Do not rely on how far ahead it takes them. A
-field finishes only when all of its input beats have moved and both
-output streams are drained, so every stream must keep running to the end
-of the field.
+field finishes only when all of its input beats have moved and both output
+streams are drained, so every stream must keep running to the end of the
+field.
 
-In a field whose height H is not a multiple of 8, the last block row
-still takes and gives 16 beats a block. The content of the ``cur_*``
-lines from H onwards is free, and the receiver of ``out_*`` must discard
-those lines.
+In a field whose height H is not a multiple of 8, the last block row still
+takes and gives 16 beats a block. The content of the ``cur_*`` lines from
+H onwards is free, and whoever reads the cleaned field, the deinterlacer
+included, must discard those lines.
+
+The deinterlacer's ``clk`` tree must be built to the common insertion
+target of the section Clocks, like the arbiter's.
 
 An assertion of ``rst_n`` drops the field in progress, and the block then
-waits for the first beat of a new field on every stream. A March test
-also loses the field and the window, so after it you read the status,
-assert ``rst_n`` and start every stream again with a new field.
-
-Clocks and resets
------------------
-
-.. list-table::
-   :header-rows: 1
-
-   * - Port
-     - Frequency
-     - Relation
-   * - ``clk``
-     - 133.33 MHz
-     - Synchronous with the arbiter, half the DDR2-533 memory clock
-   * - ``cfg_clk``
-     - 50 MHz
-     - Asynchronous to ``clk`` and ``tck``
-   * - ``tck``
-     - 20 MHz
-     - Asynchronous to ``clk`` and ``cfg_clk``
-
-In the shift and capture modes the tester drives all three clocks from
-one timing set, as given in the specification, section Clocks, resets and
-modes.
-
-The ``clk`` trees of the arbiter, this block and the deinterlacer must
-be built to the common insertion target of the specification, section
-Stream port clock arrival. The target is counted from the root of each
-tree, which for this block is its ``clk`` pin, so the chip must deliver
-``clk`` to the three roots with matched latency.
-
-``rst_n``, ``cfg_rst_n`` and ``trst_n`` are active low and asserted
-asynchronously. ``rst_n`` and ``cfg_rst_n`` are released through
-synchronizers inside the block, so the chip can release them at any
-time. Each reset must be held for at least its minimum length from the
-interface, section Resets, with the clocks named there running. ``rst_n``
-is placed next to ``clk`` on the north edge and is timed with the stream
-budget.
-
-TAP
----
-
-The block's TAP follows IEEE 1149.1 and has no boundary register, because
-the chip's TAP owns the boundary. You chain it from the chip's TAP:
-``tck``, ``tms`` and ``trst_n`` come from the chip, ``tdi`` from the
-previous device in the chain, and ``tdo`` goes to the next. The
-instruction register is 4 bits long and captures 0001. ``tdo`` changes on
-the falling edge of ``tck`` and is driven low outside Shift-IR and
-Shift-DR, never left floating.
-
-.. list-table::
-   :header-rows: 1
-
-   * - IR
-     - Instruction
-     - Data register length
-   * - 1111
-     - BYPASS
-     - 1
-   * - 1000
-     - SCAN
-     - 1
-   * - 1001
-     - RUNBIST
-     - 12
-   * - any other
-     - BYPASS
-     - 1
-
-The actions of these instructions, the status bits and the rules for
-starting and reading the March test are given in the interface, sections
-Test access port and Memory BIST.
-
-Scan
-----
-
-The block has eight scan chains, from ``scan_in[i]`` to ``scan_out[i]``,
-with ``scan_en`` selecting shift. Their lengths are within 2% of each
-other. test_mode comes from the block's own SCAN instruction, so the
-chip's TAP must load SCAN into this block before a scan test and keep it
-there until the test ends. test_mode falls when another instruction is
-loaded or the TAP resets, so ``trst_n`` must stay high during the test.
-With test_mode high the reset synchronizers are bypassed and ``rst_n``
-and ``cfg_rst_n`` act directly. ``scan_out`` is 0 while test_mode is
-low.
-
-The TAP flip-flops are not on the chains, since they hold test_mode. A
-lockup latch sits wherever a chain passes between the ``clk`` and
-``cfg_clk`` trees. The chains are stitched by placement, so their order
-changes with every layout. The chain order is a hand-off file, and the
-chip's test patterns must be generated from the file of the same run as
-the netlist.
-
-Power
------
-
-The block's grid uses TopMetal1 straps (vertical) over the whole core and
-Metal5 straps (horizontal), which cross the Metal4 supply pins of every
-macro (``VDD!`` and ``VDDARRAY!`` to VDD, ``VSS!`` to VSS). The
-standard-cell rails on Metal1 connect up through via stacks. The block
-contains no TopMetal2, because that layer belongs to the chip.
-
-The chip's TopMetal2 mesh must feed each rail (VDD and VSS) at six via
-stacks, three on the north edge and three on the south edge, near x =
-W/6, W/2 and 5W/6 of the die width W, on the TopMetal1 straps of that
-rail nearest those points. The points are listed in
-``signoff/smar.toml`` (VDD at x = 394.795, 1,137.985 and 1,881.175 um,
-VSS at x = 386.795, 1,129.985 and 1,873.175 um, y = 21.0 um and
-1,396.0 um). They are the sources of the block's IR drop analysis, so the
-chip's via stacks must land on them.
-
-The specification's limit for static IR drop at this level is 2% of the
-supply on each rail, at 1.25 times the larger of the sustained workload's
-power and the power of the March test on all eleven macros. The chip's
-own drop from its supply to the feed points adds to this, so the chip
-must share out its total allowance with this level's 2%. No power or IR
-drop figure has been produced yet.
-
-Pins
-----
-
-.. list-table::
-   :header-rows: 1
-
-   * - Edge
-     - Layer
-     - Ports
-   * - north
-     - Metal4
-     - From west to east: ``vin_*``, ``vout_*``, ``cur_*``, ``clk``,
-       ``rst_n``, ``out_*``, ``ref_*``, in the arbiter's order. Each
-       group runs valid, ready, then data from bit 0 upwards.
-   * - west
-     - Metal3
-     - Register port, TAP and scan, above the vector memories
-
-The block is timed with every input driven by ``sg13g2_buf_4`` and every
-output driving 20 fF. Each budget below is the largest input delay and
-output delay with which the block is timed, counted from the mean arrival
-of its clock at the port registers, and the smallest is 0 ns.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Ports
-     - Clock
-     - Budget
-   * - Streams and ``rst_n``
-     - ``clk``
-     - 3.0 ns
-   * - Register port
-     - ``cfg_clk``
-     - 10 ns
-   * - TAP and scan
-     - ``tck``
-     - 22 ns
+waits for the first beat of a new field on every stream. A March test also
+loses the field and the window, so after it you read the status, assert
+``rst_n`` and start every stream again with a new field.
 
 Hand-off views
 --------------
 
-Every view comes from ``make handoff``, out of the run that produced the
-final layout, so that all of them describe the same layout. The files go
-to ``build/handoff``.
+``make handoff`` writes every view into one folder (``build/handoff``
+unless ``HANDOFF`` names another), from the ECO's final layout and the
+sign-off run that judged it, so that all of them describe the same layout.
+It builds no layout and fails unless that run read exactly this GDS and
+database, its parasitics and netlists are not older than the GDS, and its
+verdict is SIGNOFF PASS. It then reads every view back with the tool that
+consumes it, as the table says, and fails on any error or warning. Its
+``MANIFEST`` names the layout, the sign-off run with its verdict, the
+commit, and the size and checksum of each file.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Contents
      - File
+     - Made by
+     - Read back
+     - Run and commit (eco2 trial)
    * - GDS
-     - Layout of the block, macros included
      - ``smar.gds``
-   * - LEF
-     - Outline, pins and obstructions
+     - The ECO's flow run (``6_final.gds``)
+     - KLayout: one top cell ``smar``, box equal to the die, no TopMetal2,
+       every pin labelled and drawn as the abstract gives it, no metal of
+       another net where the abstract leaves a layer open
+     - eco2 layout, flow of 193e927
+   * - Netlists
+     - ``smar.v``, ``smar_pg.v`` (with supplies)
+     - The sign-off run, from the final database, antenna diodes included
+     - OpenSTA, with each SPEF and SDC
+     - Sign-off run of the eco2 layout, recorded at 56e000e
+   * - Parasitics
+     - ``smar_CORNER.spef`` for slow_1p08V_125C, typ_1p20V_25C and
+       fast_1p32V_m40C
+     - The sign-off run's extraction (slow with maximum RC, fast with
+       minimum RC)
+     - OpenSTA finds every driver that has a load annotated
+     - Sign-off run of the eco2 layout, recorded at 56e000e
+   * - Abstract
      - ``smar.lef``
-   * - Liberty
-     - Timing model for each of the modes func, shift, capture, bist and
-       tap, at the slow and the fast corner
-     - ``smar_MODE_CORNER.lib``
-   * - Netlist
-     - Final netlist with the scan chains stitched
-     - ``smar.v``
-   * - SPEF
-     - Parasitics extracted by the flow with the kit's nominal rules
-     - ``smar.spef``
-   * - SDC
-     - Constraints of each mode, as read on the final layout
-     - ``smar_MODE.sdc``
+     - ``write_abstract_lef`` and ``scripts/handoff_lef.py``
+     - OpenROAD: size, class, pins on their edges and layers,
+       obstructions on Metal1 to Metal5 and TopMetal1 clear of the pins
+     - Trial hand-off at 307c2b6, scripts not yet committed
+   * - Constraints
+     - ``smar_MODE_CORNER.sdc`` for each mode at slow_1p08V_125C and
+       fast_1p32V_m40C
+     - ``write_sdc`` after the mode's SDC is read as sign-off reads it
+     - Plain OpenSTA with no environment, with the netlist and SPEF,
+       gives sign-off's worst setup and hold slack
+     - Trial hand-off at 307c2b6, scripts not yet committed
+   * - Timing models
+     - ``smar_MODE_CORNER.lib``, the same ten
+     - ``write_timing_model``, one corner a session, from the mode's
+       hand-off SDC without its driving cells
+     - OpenROAD links each as the cell ``smar`` and holds its ports to the
+       abstract's; every delay is shorter at the fast corner
+     - Trial hand-off at 307c2b6, scripts not yet committed
+   * - Pin table
+     - ``smar_pins.csv``
+     - ``scripts/handoff_lef.py``, from the abstract
+     - With the abstract
+     - Trial hand-off at 307c2b6, scripts not yet committed
    * - Chain order
-     - The flip-flops of each chain, from ``scan_in[i]`` to ``scan_out[i]``
-     - ``smar_scan_chains.txt``
-   * - TAP instruction table
-     - The instruction codes and data registers
-     - section TAP above
+     - ``smar_scan_chains.csv``
+     - ``scripts/handoff_chains.tcl``, walking the final database
+     - Equal to the order that the scan shift simulation reads
+     - Trial hand-off at 307c2b6, scripts not yet committed
+   * - TAP table
+     - ``smar_tap.txt``
+     - ``scripts/handoff_tap.py``, from the RTL and the netlist
+     - Against the interface, section Test access port
+     - Trial hand-off at 307c2b6, scripts not yet committed
 
-The Liberty models are written from each mode's SDC as the block is
-timed, with ``sg13g2_buf_4`` driving every input and 20 fF on every
-output.
+The sign-off run behind the eco2 trial ended in SIGNOFF FAIL, so those
+views are not signed off, and the trial was made with the verdict check
+relaxed (``HANDOFF_VERDICTS="PASS FAIL"``).
+
+The timing models have no derates, since ``write_timing_model`` leaves
+them out, so apply your own to the cell ``smar`` as to any macro. Their
+arcs include the block's clock tree from each clock pin, and no input's
+driving cell. ``VDD`` and ``VSS`` are supply pins of the models. The
+models' ``area`` (2,986,692 um2 in the eco2 trial) is not the outline's,
+so take the size from the abstract.
