@@ -160,6 +160,7 @@ module smar_tb;
       "reset_lengths": test_reset_lengths();
       "tap": test_tap();
       "bist": test_bist();
+      "bist_fault": test_bist_fault();
       "edges": test_edges();
       "half_row": test_half_row();
       default: report_error($sformatf("unknown test %s", test_name));

@@ -89,7 +89,7 @@
   endtask
 
   // Poll the BIST status until done, through Capture-DR, Shift-DR and Update-DR back to Run-Test/Idle.
-  task automatic poll_bist(longint start_cycle);
+  task automatic poll_bist(longint start_cycle, logic [10:0] expected_fails = 11'h0);
     logic [11:0] status;
     longint poll_cycle;
     int running_polls;
@@ -112,7 +112,7 @@
         // The status is captured within four tck cycles (27 clk cycles) of the poll's start.
         if (poll_cycle + 30 < start_cycle + 2560) report_error($sformatf("BIST done %0d clk cycles after its start", poll_cycle - start_cycle));
         if (done_polls == 0) $display("[%0t] BIST done within %0d clk cycles of its start", $time, cycle - start_cycle);
-        check_equal("BIST fail bits", status[11:1], 11'h0);
+        check_equal("BIST fail bits", status[11:1], expected_fails);
         done_polls++;
       end
     end
@@ -183,6 +183,43 @@
     tap_read_status(status);
     check_equal("BIST status after the clean fields", status, 12'h0);
     register_check_all();
+  endtask
+
+  // Status bit of a macro named as in +macro: bank0 to bank7, vector0 to vector2
+  function automatic int status_bit_of(string name);
+    for (int k = 0; k < 8; k++) if (name == $sformatf("bank%0d", k)) return 1 + k;
+    for (int k = 0; k < 3; k++) if (name == $sformatf("vector%0d", k)) return 9 + k;
+    return 0;
+  endfunction
+
+  // Run the March test with the macro that +macro names failing. The fault
+  // itself is injected by the top in tests/cases/smar_bist_fault.sv, since
+  // this bench sees only the ports.
+  task automatic test_bist_fault();
+    string macro;
+    logic [11:0] expected;
+    logic [11:0] status;
+    watchdog_ns = 1_000_000;
+    expected = 12'h001;
+    if ($value$plusargs("macro=%s", macro)) begin
+      if (status_bit_of(macro) == 0) report_error($sformatf("unknown macro %s", macro));
+      else expected[status_bit_of(macro)] = 1'b1;
+    end
+    else macro = "none";
+    $display("[%0t] bist_fault: RUNBIST with %s failing, status 0x%03h expected", $time, macro, expected);
+    tap_load_instruction(INSTRUCTION_RUNBIST);
+    poll_bist(cycle, expected[11:1]);
+
+    // trst_n keeps the status, and rst_n during the next test clears it
+    pulse_trst_n(TRST_N_MINIMUM_NS);
+    tap_to_idle();
+    reload_and_read_status(status);
+    check_equal("BIST status after trst_n", status, expected);
+    repeat (500) @(posedge clk);
+    pulse_rst_n(100.0);
+    repeat (10) @(posedge clk);
+    tap_read_status(status);
+    check_equal("BIST status after rst_n", status, 12'h0);
   endtask
 
   task automatic test_tap();
