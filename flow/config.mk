@@ -71,10 +71,10 @@ export MAX_ROUTING_LAYER = Metal5
 export PLACE_DENSITY = 0.60
 
 # Wire parasitics of the estimates, fitted to sign-off's extraction
-# (runs/parasitics-correlation.rst). The platform's Metal5 capacitance is
-# less than half the extracted one, and the worst paths run half their
-# length on Metal5. Sign-off also scales capacitance by 1.12 at the slow
-# corner, which the platform's figures leave out.
+# (runs/parasitics-correlation.rst). The platform's figures read the worst
+# routed paths 0.3 ns better than sign-off, mainly because its vias have a
+# tenth of the extraction's resistance and its capacitance is not scaled
+# for the corner.
 export LAYER_PARASITICS_FILE = $(SMAR_ROOT)/flow/layer_rc.tcl
 
 # Repair slew and capacitance with margin. The estimates before routing
@@ -113,9 +113,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(SMAR_ROOT)/flow/clock_tree.tcl
 export HOLD_SLACK_MARGIN = 0.08
 
-# Repair setup with 0.15 ns to spare, above the global-route estimate's
-# largest optimistic error of 0.13 ns against sign-off's extraction on the
-# routed ECO layout (runs/parasitics-correlation.rst).
+# Repair setup with 0.15 ns to spare. With the fitted parasitics the
+# placement estimate still reads the worst path 0.13 ns better than
+# sign-off's extraction, and the global-route estimate 0.06 ns worse
+# (runs/parasitics-correlation.rst).
 export SETUP_SLACK_MARGIN = 0.15
 
 # Leave out the flow's metrics reports between stages, to save time

@@ -37,8 +37,19 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# Repair slew, capacitance and timing against the extracted wires
-repair_design -slew_margin 10 -cap_margin 10 -verbose
+# Repair against estimates from the routing guides with the fitted layer
+# parasitics. Read against the extraction instead, every net that the
+# repair adds has no parasitics at all, and a round on the eco2 layout
+# read +0.009 ns where sign-off then found -0.209 ns. The estimate read
+# the same layout 0.07 ns worse than sign-off, and its one round closed
+# setup at +0.021 ns on sign-off's extraction.
+estimate_parasitics -global_routing
+report_slack "estimated"
+
+# Repair slew, capacitance and timing with the flow's margins, because the
+# estimate reads the far pins of long nets to several macros below their
+# extracted slew
+repair_design -slew_margin 30 -cap_margin 40 -verbose
 report_slack "after design repair"
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
