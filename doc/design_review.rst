@@ -192,3 +192,15 @@ Second review
        onwards add nothing to the SAD, reference reads are clamped at
        line H-1, and the receiver discards the extra output lines.
      - ``test=half_row``
+   * - 18
+     - The weight lookup of the blend unit missed setup after routing by
+       0.209 ns, after a long wire from the current buffer. A fourth lane
+       stage keeps one more step in flight while ``out_ready`` is low, and
+       the packing buffer might overflow.
+     - serious
+     - The weight lookup has a stage of its own. No slot is added,
+       because the last stage appends only while at most three pixels
+       wait and every stage holds together, so the step in flight never
+       reaches the buffer early.
+     - ``test=stalls`` with ``out_ready`` stalled at random, and the
+       sign-off slack check on the final layout

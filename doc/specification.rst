@@ -625,17 +625,36 @@ pin edge. The macros are on the ungated part of the tree.
 
 The flow's tree builder splits ``clk`` at the root into one tree for the
 macro clock pins and the 56 clock gates and one for the registers. Each is
-an H-tree over its sinks, built from ``sg13g2_buf_16`` with at most 8
-sinks a leaf and buffers 100 um apart, and the builder balances the two
-with delay buffers. The gated branches get trees of their own behind their
-gates. The plan's trunk down the central column, branching into the
-channels, is not built as such.
+an H-tree over its sinks with at most 8 sinks a leaf and buffers 100 um
+apart, and the builder balances the two with delay buffers. The gated
+branches get trees of their own behind their gates. Leaves are
+``sg13g2_buf_4``, the tree is built from ``sg13g2_buf_4`` and
+``sg13g2_buf_8``, and only the root is ``sg13g2_buf_16``. Left to choose,
+the builder used ``sg13g2_buf_16`` throughout, and over the current
+buffer, whose 48 gated beat clocks each get a subtree, its buffers filled
+up to 60% of the cell area.
+
+This tree stands in place of the plan's trunk down the central column,
+branching into the channels. The registers that a trunk would serve sit
+mainly under the north edge and over the current buffer, not along the
+central column, and the builder's tree meets the insertion, skew and
+stream window limits below in every mode at both corners. The figures of
+the signed-off layout are in the README.
 
 A delay stage at each root then lifts the mean arrival at the registers to
 the common insertion target below. ``cfg_clk`` and ``tck`` get the same
 target, because in the test modes the tester drives all three clocks from
 one timing set, and trees of equal depth keep the paths between them free
-of hold repair.
+of hold repair. Their own trees are shallow (about 0.5 ns and 0.6 ns), so
+they need about 2.2 ns more. Their root stages are delay cells
+(``sg13g2_dlygate4sd3_1`` and shorter), because the same delay from
+buffers would take about 20 stages. A delay cell's delay varies more with
+its input slew and corner than a buffer's, so the stages sit at the port,
+where the input slew is the one set for the port, and each drives a single
+stage. The ``clk`` tree is deep enough by itself and gets buffer stages
+(``sg13g2_buf_8``) only when it falls short. The placement estimate reads
+the routed tree's mean 0.13 ns late, so the root stages aim the estimate
+at 2.78 ns.
 
 The specification's limits for ``clk`` are an insertion delay of at most
 3.0 ns and a skew within 0.6 ns, over every ``clk`` sink including the

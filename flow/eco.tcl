@@ -49,7 +49,15 @@ report_slack "estimated"
 # Repair slew, capacitance and timing with the flow's margins, because the
 # estimate reads the far pins of long nets to several macros below their
 # extracted slew
+# The functional constraints hold the BIST enable and test mode registers
+# at 0, and repair_design skips a constant net. Release them for this
+# repair, because the BIST enable now reaches the eleven collars across the
+# die (5.1 ns of slew unbuffered) and sign-off reads slew in every mode.
+unset_case_analysis $bist_enable
+unset_case_analysis $test_mode
 repair_design -slew_margin 30 -cap_margin 40 -verbose
+set_case_analysis 0 $bist_enable
+set_case_analysis 0 $test_mode
 report_slack "after design repair"
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
