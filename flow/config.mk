@@ -72,9 +72,9 @@ export PLACE_DENSITY = 0.60
 
 # Wire parasitics of the estimates, fitted to sign-off's extraction
 # (runs/parasitics-correlation.rst). The platform's figures read the worst
-# routed paths 0.3 ns better than sign-off, mainly because its vias have a
-# tenth of the extraction's resistance and its capacitance is not scaled
-# for the corner.
+# routed paths 0.3 ns better than sign-off, mainly because the platform's
+# Metal5 capacitance is less than half the extracted one; its vias' tenth
+# of the extraction's resistance adds about 0.03 ns.
 export LAYER_PARASITICS_FILE = $(SMAR_ROOT)/flow/layer_rc.tcl
 
 # Repair slew and capacitance with margin. The estimates before routing
@@ -113,10 +113,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(SMAR_ROOT)/flow/clock_tree.tcl
 export HOLD_SLACK_MARGIN = 0.08
 
-# Repair setup with 0.15 ns to spare. With the fitted parasitics the
-# placement estimate still reads the worst path 0.13 ns better than
-# sign-off's extraction, and the global-route estimate 0.06 ns worse
-# (runs/parasitics-correlation.rst).
+# Repair setup with 0.15 ns to spare, above the global-route estimate's
+# largest optimistic error of 0.13 ns over the 20 worst paths with the
+# fitted parasitics (runs/parasitics-correlation.rst). The last setup
+# repair before routing reads global-route estimates.
 export SETUP_SLACK_MARGIN = 0.15
 
 # Leave out the flow's metrics reports between stages, to save time
