@@ -53,6 +53,22 @@ report_slack "estimated"
 # at 0, and repair_design skips a constant net. Release them for this
 # repair, because the BIST enable now reaches the eleven collars across the
 # die (5.1 ns of slew unbuffered) and sign-off reads slew in every mode.
+# Hold the port buffers, because setup repair removed the one of
+# scan_in[5] in a round and left the port driving logic
+set port_cells {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net isSpecial]} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend port_cells $inst
+    }
+  }
+}
+puts "eco: [llength $port_cells] port cells held"
+
 unset_case_analysis $bist_enable
 unset_case_analysis $test_mode
 repair_design -slew_margin 30 -cap_margin 40 -verbose
@@ -62,6 +78,9 @@ report_slack "after design repair"
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
 report_slack "after timing repair"
+foreach inst $port_cells {
+  $inst setDoNotTouch 0
+}
 
 # Legalize only new and resized cells
 set locked {}
