@@ -69,8 +69,8 @@ EOF
   echo "eco_rounds: round $round, repair"
   "$@" RUN_SCRIPT="$(pwd)/flow/eco.tcl" RUN_LOG_NAME_STEM=5_eco_round$round run
   test -f "$eco/6_1_fill.odb"
-  "$@" do-6_report do-6_final.sdc do-gds
+  "$@" do-6_report do-gds
+  cp "$eco/6_1_fill.sdc" "$eco/6_final.sdc"
   test -f "$eco/6_final.odb"
-  test -f "$eco/6_final.sdc"
   test -f "$eco/6_final.gds"
 done

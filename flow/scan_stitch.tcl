@@ -294,7 +294,16 @@ set lockups 0
 set micron [expr {double([$block getDbUnitsPerMicron])}]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set order [dict get $chains $chain]
-  set net [[$block findBTerm scan_in\[$chain\]] getNet]
+
+  # Take the scan input through a buffer of its own beside the port, for
+  # the same reason as the scan output. Without one, the head flip-flop of a
+  # chain that hold repair leaves alone meets the port directly.
+  set buffer [odb::dbInst_create $block $buffer_master scan_in_buffer_$chain]
+  [$buffer findITerm A] connect [[$block findBTerm scan_in\[$chain\]] getNet]
+  set net [odb::dbNet_create $block scan_in_buffered_$chain]
+  [$buffer findITerm X] connect $net
+  set box [[$block findBTerm scan_in\[$chain\]] getBBox]
+  place_beside $buffer [$core xMin] [$box yMin]
   set previous ""
   set chain_lockups 0
   set position 0
