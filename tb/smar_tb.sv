@@ -94,9 +94,19 @@ module smar_tb;
     forever #10.0 cfg_clk = ~cfg_clk;
   end
 
+  // A test may stop tck low for tck_stop_ns once, which moves every later tck edge against clk.
+  localparam real TCK_PERIOD_NS = 50.0;
+  real tck_stop_ns = 0.0;
+
   initial begin
     #13.9;
-    forever #25.0 tck = ~tck;
+    forever begin
+      #(TCK_PERIOD_NS / 2.0) tck = ~tck;
+      if (!tck && tck_stop_ns > 0.0) begin
+        #(tck_stop_ns);
+        tck_stop_ns = 0.0;
+      end
+    end
   end
 
   // error reporting

@@ -114,6 +114,7 @@ package smar_tb_pkg;
 
     // progress as seen on the ports
     bit started;
+    bit vin_never_stalled;
     longint start_cycle;
     int cur_moved;
     int ref_moved;
@@ -137,6 +138,7 @@ package smar_tb_pkg;
       columns = model.columns;
       no_prev = model.no_prev;
       started = 1'b0;
+      vin_never_stalled = 1'b0;
       start_cycle = 0;
       cur_moved = 0;
       ref_moved = 0;

@@ -64,6 +64,7 @@
         report_error($sformatf("field %0d took its first cur beat before the last out beat of field %0d",
                                f.number, started_field.number));
       f.started = 1'b1;
+      f.vin_never_stalled = vin_stall_percent == 0;
       f.start_cycle = cycle;
       started_field = f;
       fields_started++;
@@ -110,6 +111,23 @@
     return text;
   endfunction
 
+  // Count the vin beats taken when block x-1 starts on out_*, for odd x. By then T0 of block (x, r) has read
+  // position x+2, so the refill has written row r+2 up to that position and the three-beat vin_* input is full,
+  // unless the field has no more beats. Blocks from W-2 on read no T0, and from row R-2 on nothing is refilled.
+  function automatic void check_vin_refill(field_record f, int block);
+    int x;
+    int r;
+    int expected;
+    x = block % f.blocks_per_row + 1;
+    r = block / f.blocks_per_row;
+    if (f.no_prev || !f.vin_never_stalled || x % 2 == 0 || x > f.blocks_per_row - 3 || r > f.block_rows - 3) return;
+    expected = (r + 2) * f.blocks_per_row / 2 + (x + 3) / 2 + 3;
+    if (expected > f.vin_beats.size()) expected = f.vin_beats.size();
+    if (f.vin_moved < expected)
+      report_error($sformatf("field %0d: %0d vin beats taken when block %0d,%0d starts on out, expected %0d",
+                             f.number, f.vin_moved, x - 1, r, expected));
+  endfunction
+
   // output beats compared with the model
   function automatic void check_out(logic [63:0] data);
     field_record f;
@@ -122,6 +140,7 @@
     f = out_fields[0];
     index = f.out_moved;
     block = index / 16;
+    if (video_checking && index % 16 == 0) check_vin_refill(f, block);
     if (video_checking && data !== f.out_beats[index]) begin
       int x;
       int line;

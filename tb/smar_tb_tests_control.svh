@@ -127,6 +127,45 @@
     status = data_out[11:0];
   endtask
 
+  // clk cycles from the first clk edge after the start to done, with the datapath running at the start
+  localparam int BIST_CYCLES = 2572;
+
+  // Start a March test from a running datapath, stop tck once so that a rising edge comes 0.8 clk cycles
+  // before done or 0.2 cycles after it, and capture the status three tck cycles after that edge. Done passes
+  // two synchronizer stages and a register on tck, so the capture shows done only if the aligned edge
+  // sampled it. Without the stop, a done off by a few clk cycles would land between the same tck edges.
+  task automatic check_bist_length(bit after_done);
+    realtime start_edge;
+    realtime done_time;
+    realtime aligned_edge;
+    real offset;
+    string edge_name;
+    logic [11:0] status;
+
+    // run the datapath, so that the stop takes its two cycles
+    pulse_rst_n(100.0);
+    repeat (20) @(posedge clk);
+    tap_load_instruction(INSTRUCTION_RUNBIST);
+
+    // take the start edge and the clk edge that samples it
+    @(posedge tck);
+    start_edge = $realtime;
+    @(posedge clk);
+    done_time = $realtime + BIST_CYCLES * clk_period_ns;
+
+    // align tck to done
+    aligned_edge = done_time + (after_done ? 0.2 : -0.8) * clk_period_ns;
+    offset = aligned_edge - (start_edge + TCK_PERIOD_NS);
+    tck_stop_ns = offset - TCK_PERIOD_NS * $floor(offset / TCK_PERIOD_NS);
+
+    // Capture-DR three tck cycles after the aligned edge
+    edge_name = after_done ? "0.2 clk cycles after" : "0.8 clk cycles before";
+    #(aligned_edge + 1.0 - $realtime);
+    tap_read_status(status);
+    $display("[%0t] bist: status 0x%03h with a tck edge %s done is due", $time, status, edge_name);
+    check_equal($sformatf("BIST status with a tck edge %s done is due", edge_name), status, after_done ? 12'h001 : 12'h000);
+  endtask
+
   task automatic test_bist();
     longint start_cycle;
     longint moved_at_start [5];
@@ -183,6 +222,12 @@
     tap_read_status(status);
     check_equal("BIST status after the clean fields", status, 12'h0);
     register_check_all();
+
+    // March test length, measured at the tck edges on either side of done
+    $display("[%0t] bist: March test length", $time);
+    check_bist_length(1'b0);
+    check_bist_length(1'b1);
+    pulse_rst_n(100.0);
   endtask
 
   // Status bit of a macro named as in +macro: bank0 to bank7, vector0 to vector2
