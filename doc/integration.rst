@@ -307,8 +307,9 @@ Test modes
        free, so that the entry to and exit from a March test are timed.
    * - bist
      - Load RUNBIST and enter Run-Test/Idle with ``clk`` running. The test
-       takes about 2,570 ``clk`` cycles. Read the 12-bit status with a
-       data scan until done is 1, then assert ``rst_n``.
+       takes 2,572 ``clk`` cycles (Samarinda-MAR interface, Memory
+       BIST). Read the 12-bit status with a data scan until done is 1,
+       then assert ``rst_n``.
    * - shift
      - Load SCAN and keep ``trst_n`` high for the whole test. Drive
        ``clk``, ``cfg_clk`` and ``tck`` from one timing set at 50 ns, hold

@@ -387,8 +387,8 @@ new Update-IR with RUNBIST arms the next start.
 
 When the test starts, the datapath stops every macro access at the next
 edge, and the BIST controller clears the status and runs March C- on
-all eleven macros at once: 10 operations a word over 256 addresses, about
-2,570 ``clk`` cycles. Beats already in the output buffers (up to two on
+all eleven macros at once: 10 operations a word over 256 addresses.
+Beats already in the output buffers (up to two on
 ``out_*`` and two on ``vout_*``) are still offered, and no further beat
 moves on any stream until ``rst_n``, except that a winner already in the
 decision pipeline can still add one vector to ``vout_*``. The controller
@@ -399,6 +399,35 @@ the previous result. A start that arrives while a test runs is ignored.
 ``rst_n`` during a test stops it at once, and because that reset is
 asynchronous the macros' rule on accesses around a ``BIST_EN`` change
 cannot hold then. The memory contents are lost in any case.
+
+The test length is fixed. The start is taken at the first rising ``tck``
+edge in Run-Test/Idle with RUNBIST loaded. With the datapath running, done
+is set 2,572 ``clk`` cycles after the first rising ``clk`` edge that
+follows that ``tck`` edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - ``clk`` cycles
+   * - Start through its synchronizer
+     - 2
+   * - Datapath stop
+     - 2
+   * - Collars enabled and status cleared
+     - 3
+   * - March operations, 10 x 256
+     - 2,560
+   * - Compare latency of the last read
+     - 3
+   * - Collars disabled
+     - 2
+
+A test started again without ``rst_n`` takes one cycle less, because the
+datapath is already stopped. Done reaches the status register through a
+two-flop synchronizer and one register on ``tck``, so a Capture-DR shows
+done if it was set before the rising ``tck`` edge three ``tck`` cycles
+earlier.
 
 The March test overwrites every memory, so the field in progress and the
 reference window are lost. After a BIST you must assert ``rst_n`` before

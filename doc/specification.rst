@@ -237,6 +237,16 @@ position j is written only after T0 of block j-2 has read it (positions 0
 and 1 at once). Nothing is loaded during the last two rows. Each memory
 has one access a cycle.
 
+The refill writes a position in the first cycle that this rule allows
+once its vector has arrived, one vector a cycle. The block holds up to
+three ``vin_*`` beats not yet written (two in the input buffer and one
+being written) and takes a beat whenever it has room. With ``vin_valid``
+high in every cycle, the block has therefore taken at least
+min(RW/2, (r+2)W/2 + (x+3)/2 + 3) ``vin_*`` beats when the first
+``out_*`` beat of block (x-1, r) moves, for odd x up to W-3 and r up to
+R-3, where W is the blocks a row and R the block rows. The testbench
+checks this bound.
+
 Block schedule
 --------------
 
