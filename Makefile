@@ -10,7 +10,7 @@ PLACED = $(RESULTS)/3_place.odb
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
 
-.PHONY: synth floorplan place cts grt route final eco handoff signoff early check picture timing ci clean-flow
+.PHONY: synth floorplan place cts grt route final eco handoff signoff early check picture final-picture timing ci clean-flow
 
 # Flow stages. Each first drops the earliest result whose inputs changed,
 # and the flow then runs every stage from there on.
@@ -125,6 +125,12 @@ check: $(PLACED)
 picture: $(PLACED)
 	SMAR_ODB=$(PLACED) SMAR_BOXES=$(FLOW_WORK)/smar_place.boxes openroad -no_init -exit scripts/layout_boxes.tcl
 	$(PYTHON_EXE) scripts/layout_image.py $(FLOW_WORK)/smar_place.boxes $(FLOW_WORK)/smar_place.png
+
+# Final layout picture, from the ECO's layout (runs/final-layout.png)
+final-picture:
+	test -f $(FINAL)
+	SMAR_ODB=$(FINAL) SMAR_BOXES=$(FLOW_WORK)/smar_final.boxes openroad -no_init -exit scripts/layout_boxes.tcl
+	$(PYTHON_EXE) scripts/layout_image.py $(FLOW_WORK)/smar_final.boxes $(FLOW_WORK)/smar_final.png
 
 # Continuous integration: sources and bench, then the flow through placement
 # with its constraint and floorplan checks

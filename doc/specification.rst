@@ -567,11 +567,13 @@ before synthesis was 0.65 mm2 of cells and a core of about 2,110 um by
 24% larger.
 
 The blend's fourth stage and the BIST collar registers kept at every
-memory came after the freeze and are not in the table. The ORFS floorplan
-stage with them, at ``BLEND_LANES`` = 2, has 242 more cells than the
-same stage before them, tie cells aside, and 11,270 um2 more cell area,
-with 8,231 scan flip-flops. That is an estimate of 54.4% of the same
-core.
+memory came after the freeze and are not in the table. With them, at
+``BLEND_LANES`` = 2, the sign-off command counts 49,482 cells after
+synthesis, and the placed design cells and macros fill 54.4% of the same
+core, within the specification's 54% +/- 2 points (floorplan check of the
+run in ``runs/clean-signoff.rst``). Placement buffers bring the placed
+total to 56.5%, and the tree, repair and ECO cells to 60.1% of the core
+on the final layout, with 8,231 scan flip-flops.
 
 Floorplan
 ~~~~~~~~~
@@ -665,6 +667,13 @@ stage. The ``clk`` tree is deep enough by itself and gets buffer stages
 (``sg13g2_buf_8``) only when it falls short. The placement estimate reads
 the routed tree's mean 0.13 ns late, so the root stages aim the estimate
 at 2.78 ns.
+
+The stream port registers sit at the early end of the ``clk`` tree, near
+its root, where the estimate reads about 0.25 ns late. After the root
+stages, the port registers on each leaf that the estimate puts below
+2.72 ns get a stage of their own (``sg13g2_buf_2``, or a delay cell where
+that is not enough), which keeps them above the window's 2.4 ns after
+routing and leaves the other sinks of the leaf as they were.
 
 The specification's limits for ``clk`` are an insertion delay of at most
 3.0 ns and a skew within 0.6 ns, over every ``clk`` sink including the

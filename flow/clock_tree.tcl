@@ -44,9 +44,7 @@ foreach net [$block getNets] {
 # again.
 # The placement estimate reads the mean 0.13 ns later than sign-off's
 # extraction of the routed tree (runs/parasitics-correlation.rst), so the
-# estimate is aimed at 2.78 ns for a routed mean near 2.65 ns. The stream
-# port registers then lie about 0.11 ns below and the latest sinks 0.14 ns
-# above the mean, inside the 2.4 to 3.0 ns window.
+# estimate is aimed at 2.78 ns.
 set target 2.78
 set tolerance 0.05
 set stages {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_8}
@@ -98,6 +96,106 @@ foreach clock {clk cfg_clk tck} {
   }
   puts [format "clock_tree: %s mean arrival %.3f ns at the slow corner after %d delay stages" $clock $mean $added]
 }
+
+# Find the registers on stream port paths in every mode. The test modes
+# add paths that the functional case analysis of test_mode and the BIST
+# enable cuts.
+unset_case_analysis $bist_enable
+unset_case_analysis $test_mode
+set stream_pins {}
+set stream_inputs [get_ports {rst_n cur_* ref_* vin_* vout_ready out_ready}]
+set stream_outputs [get_ports {cur_ready ref_ready vin_ready vout_* out_*}]
+foreach pin [get_fanout -from $stream_inputs -endpoints_only -flat -trace_arcs enabled] {
+  if {[$pin is_top_level_port]} continue
+  set edges [[lindex [$pin vertices] 0] in_edge_iterator]
+  while {[$edges has_next]} {
+    set edge [$edges next]
+    if {[$edge role] in {setup recovery}} {
+      dict set stream_pins [get_full_name [$edge from_pin]] 1
+    }
+  }
+  $edges finish
+}
+foreach pin [get_fanin -to $stream_outputs -startpoints_only -flat -trace_arcs enabled] {
+  if {![$pin is_top_level_port]} { dict set stream_pins [get_full_name $pin] 1 }
+}
+set_case_analysis 0 $bist_enable
+set_case_analysis 0 $test_mode
+
+# Lift the early stream port registers into the window. The routed tree
+# spans about 0.5 ns with the port registers at its early end, and there
+# the estimate reads about 0.25 ns late (2.486 ns estimated against
+# 2.239 ns routed for the earliest, on the layout of commit b04b10c). The
+# port registers below 2.72 ns on each leaf net get a stage of their own,
+# which is made longer until the earliest of them is above that floor.
+# Their routed arrival then stays above 2.4 ns with about 0.05 ns to
+# spare, and the other sinks on the leaf keep their arrival.
+set stream_floor 2.72
+set lift_cells {sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+
+# Return {pin arrival} of each stream port register below the floor
+proc early_stream_pins {stream_pins floor} {
+  estimate_parasitics -placement
+  lassign [::clock_arrival::measure clk] name pins means
+  set early {}
+  dict for {pin corners} $pins {
+    if {![dict exists $stream_pins [get_full_name $pin]]} continue
+    set arrival [expr {[dict get $corners slow] * 1e9}]
+    if {$arrival < $floor} { lappend early [list $pin $arrival] }
+  }
+  return $early
+}
+
+set lifted 0
+set registers 0
+for {set pass 0} {$pass < [llength $lift_cells]} {incr pass} {
+  set early [early_stream_pins $stream_pins $stream_floor]
+  puts "clock_tree: pass $pass, [llength $early] stream port registers below $stream_floor ns"
+  if {![llength $early]} break
+
+  # Make a lift stage longer, or give a leaf's port registers a new one
+  set groups {}
+  foreach member $early {
+    set iterm [sta::sta_to_db_pin [lindex $member 0]]
+    set net [$iterm getNet]
+    set driver [$net getFirstOutput]
+    set inst [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
+    if {$inst ne "NULL" && [string match stream_lift_* [$inst getName]]} {
+      dict set longer [$inst getName] $inst
+    } else {
+      dict lappend groups [$net getName] $member
+    }
+  }
+  if {[info exists longer]} {
+    dict for {name inst} $longer {
+      set next [expr {[lsearch $lift_cells [[$inst getMaster] getName]] + 1}]
+      if {$next < [llength $lift_cells]} {
+        $inst swapMaster [[ord::get_db] findMaster [lindex $lift_cells $next]]
+      }
+    }
+    unset longer
+  }
+  dict for {net members} $groups {
+    set loads [lmap member $members { lindex $member 0 }]
+    set x 0.0
+    set y 0.0
+    foreach load $loads {
+      lassign [[sta::sta_to_db_pin $load] getAvgXY] found pin_x pin_y
+      set x [expr {$x + $pin_x}]
+      set y [expr {$y + $pin_y}]
+    }
+    set count [llength $loads]
+    set name "stream_lift_$lifted"
+    insert_buffer -buffer_cell [lindex $lift_cells 0] -load_pins $loads \
+      -location [list [expr {$x / $count / $dbu}] [expr {$y / $count / $dbu}]] -buffer_name $name -net_name ${name}_out
+    [[sta::sta_to_db_pin [lindex $loads 0]] getNet] setSigType CLOCK
+    incr lifted
+    incr registers $count
+  }
+}
+set early [early_stream_pins $stream_pins $stream_floor]
+puts [format "clock_tree: %d stream port registers lifted on %d leaves, %d still below %.2f ns, clk mean %.3f ns" \
+  $registers $lifted [llength $early] $stream_floor [mean_clock_arrival clk slow]]
 
 # Repair setup and hold against the built trees
 estimate_parasitics -placement

@@ -33,6 +33,11 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
+# Keep the flow's dont-use list, which the stage scripts set and the
+# loader does not. Without it the repair sized u_match.sad_group[0] up to
+# sg13g2_sdfrbpq_2, which no chain check, shift model or chain table knows.
+set_dont_use $::env(DONT_USE_CELLS)
+
 # Open the routing for changes
 remove_fillers
 global_route -start_incremental

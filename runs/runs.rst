@@ -100,7 +100,7 @@ placement parasitics, so those slacks are estimates.
      - 0 (router)
      - -
    * - `Routed ECO with sign-off parasitics <routed-eco.rst>`_
-     - this commit
+     - 56e000e
      - GDS, whole sign-off
      - -0.209
      - -0.621
@@ -108,3 +108,84 @@ placement parasitics, so those slacks are estimates.
      - 0
      - 0 (router and kit deck)
      - 1,053,900 um2 of cells
+   * - `Parasitics correlation on the eco2 layout <parasitics-correlation.rst>`_
+     - ea38d39
+     - analysis of the eco2 GDS
+     - -0.209 (sign-off), -0.266 (fitted global-route estimate)
+     - -
+     - +0.043
+     - -
+     - -
+     - -
+   * - `Clock tree of sg13g2_buf_4 and _8 (ctsA) <clock-tree-density.rst>`_
+     - ea38d39
+     - clock tree, global route
+     - +0.16 (estimate)
+     - -
+     - -
+     - 0
+     - -
+     - 78,874 um2 of clock cells
+   * - `ECO against the extraction (ecotest) <eco-on-extraction.rst>`_
+     - 506bccd
+     - ECO round on the eco2 GDS
+     - -0.209
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - `ECO against global-route estimates (ecotest2) <eco-on-extraction.rst>`_
+     - d6f6ad3
+     - ECO round on the eco2 GDS, sign-off extraction
+     - +0.021
+     - 0
+     - +0.042
+     - -
+     - -
+     - -
+   * - `First run from an empty build <eco-on-extraction.rst>`_
+     - 86e09db
+     - ECO round 1, stopped by a machine restart
+     - +0.004 (round 0)
+     - 0
+     - +0.013
+     - 0
+     - 0 (router)
+     - -
+   * - `Second run from an empty build <eco-on-extraction.rst>`_
+     - b04b10c
+     - ECO round 1, stopped in round 2
+     - +0.024
+     - 0
+     - +0.021
+     - 0
+     - 0 (router)
+     - -
+   * - `Trial sign-off of the b04b10c layout <eco-on-extraction.rst>`_
+     - 0056457
+     - GDS, whole sign-off (-j 4)
+     - +0.024
+     - 0
+     - +0.021
+     - 0
+     - 0 (router and kit deck)
+     - 994,730 um2 of cells
+   * - `Clean make signoff <clean-signoff.rst>`_
+     - 1c4ef15, sign-off at 7c91c25
+     - GDS, whole sign-off and own checks
+     - +0.099
+     - 0
+     - +0.054
+     - 0
+     - 0 (router and kit deck)
+     - 995,360 um2 of cells
+   * - `Stream port lift (swin) <stream-window.rst>`_
+     - this commit
+     - GDS without ECO, clock check
+     - +0.050 (global-route estimate)
+     - -
+     - -
+     - 0
+     - -
+     - -
