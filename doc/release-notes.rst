@@ -48,7 +48,7 @@ Samarinda-MAR interface and the Samarinda-MAR integration guide.
 How it was made
 ~~~~~~~~~~~~~~~
 
-The RTL is frozen as of commit 9778760. OpenROAD-flow-scripts synthesises
+The RTL is frozen as of commit 65e0f7e. OpenROAD-flow-scripts synthesises
 it, places it on the frozen outline, stitches the eight chains by
 placement, builds the clock trees to the common insertion target and
 routes it. A timing ECO then repairs the routed layout against the
@@ -71,7 +71,12 @@ Figures for the integrator
 The figures below come from the trial hand-off of the eco2 layout (the
 routed ECO of the run record Routed timing ECO) and from the whole
 sign-off run and own checks on that layout. That sign-off run ended in
-SIGNOFF FAIL, so they describe a trial and not this release.
+SIGNOFF FAIL, so they describe a trial and not this release. The later
+clean run of the run record Whole sign-off from an empty build met setup
+(+0.099 ns), hold (+0.054 ns) and every electrical limit and matched the
+final netlist to the RTL, but its hand-off stopped at the chain walk on
+the scan flip-flop that its ECO had sized up, so no views were written
+from it.
 
 .. list-table::
    :header-rows: 1
@@ -129,24 +134,23 @@ SIGNOFF FAIL, so they describe a trial and not this release.
 Known misses and weaknesses
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-These stood open at the eco2 trial, each with its figure in
-``signoff/pending`` or the project's README. A release needs every one of
-the first four closed.
+These stand open after the clean run, each with its figure in
+``signoff/pending`` or the project's README. A release needs the first
+three closed. Setup, hold, every electrical limit and the match of the
+final netlist to the RTL, open at the eco2 trial, are closed.
 
-- Setup misses by up to 0.209 ns at the slow corner in func, bist and tap,
-  on 4 endpoints into the blend unit's weight registers.
-- Slew is over the limit on 4 BIST address pins of the vector memories at
-  the slow corner (worst 0.723 ns against 0.595 ns) and 2 at the typical
-  corner.
-- The final netlist is not matched to the RTL on 541 of 8,150 registers
-  and 547 macro inputs, because synthesis renames, merges and recodes
-  registers. It is proved equal to the synthesized netlist, and the bench
-  passes on it.
-- One of 883 stream port registers (``u_sequencer.release_limit[10]``)
-  arrives at 2.352 ns in func, bist and tap, below the 2.4 ns window, and
-  two of 1,467 do in shift and capture.
+- Clock pin slew at the typical corner is 151.8 ps against 150 ps at four
+  TAP flip-flops, whose tck leaf buffer stands 340 um from them.
+- Three of 881 stream port registers arrive below the 2.4 ns window in
+  func, bist and tap (from 2.323 ns), and six of 1,578 in shift and
+  capture. The tree step now lifts them, so far shown on a trial layout
+  only.
+- The ECO sized one scan flip-flop to sg13g2_sdfrbpq_2, which the chain
+  check, the shift and four-state simulations and the hand-off chain walk
+  do not accept. The ECO now keeps the flow's dont-use list.
 - The cell count is 25% over the planned 31,000.
-- The bench never sees a failing memory, and four control mutants survive.
+- Two control mutants survive (98 and 99), argued but not proved to
+  change no output.
 
 The hand-off itself has these limits, which you must allow for.
 

@@ -61,6 +61,10 @@ Misses and their causes
   simulation had no model of the cell. ``flow/eco.tcl`` now sets the
   dont-use list. The floorplan check after placement failed on the same
   cell.
+- The IR check passed (0.961% worst, VDD at the fast corner at 1.25
+  times the workload, 124.3 mW) and the March test fault runs passed on
+  RTL and on the final netlist. The clock check failed on the stream
+  window alone.
 - Stream window. The clock check read 3 of 881 stream port registers in
   func, bist and tap below 2.4 ns (from 2.323 ns) and 6 of 1,578 in shift
   and capture (from 2.306 ns). See ``runs/stream-window.rst``.

@@ -44,7 +44,8 @@ with `signoff run --record` on the same layout.
 | clk skew | within 0.6 ns | 0.387 ns slow, 0.188 ns fast | clock check |
 | Stream port clock arrival | 2.4 to 3.0 ns | 2.323 to 2.620 ns, 3 of 881 below in func; 6 of 1,578 below in shift and capture | clock check |
 | Scan chains | 8, within 2% | 8 of 1,028 to 1,029 at stitching; the check on the final layout fails on one flip-flop that the ECO sized up | chain check |
-| IR drop at 1.25 x max(workload, March) | 2% a rail | IR_FIGURE | IR check |
+| IR drop at 1.25 x max(workload, March) | 2% a rail | 0.961% worst judged (VDD, fast corner, 124.3 mW, 1.25 times the workload); sign-off's own check at workload power passes | IR check, sign-off |
+| March test fail path | status names exactly the faulty macro | pass on RTL and on the final netlist | `tests/cases/bist_fault.sh` |
 | DRC, LVS, antennas, routing | clean | clean (density not checked by sign-off) | sign-off |
 | Power, workload | | 70.9 mW typical | sign-off |
 
