@@ -36,6 +36,66 @@ foreach net [$block getNets] {
   puts "clock_tree: [$net getName] split from [llength $loads] loads into $groups groups"
 }
 
+# Bring each far leaf driver to its registers. The builder places a leaf
+# buffer at its tree level's tap, which on the small tck tree stood 340 um
+# from the TAP flip-flops that it clocks; the routed leaf wire then carried
+# 0.153 pF and their clock pin slew read 151.8 ps at the typical corner
+# against the 150 ps limit (runs/clean-signoff.rst). The placement estimate
+# put that slew below 64 others, so the rule goes on distance: a leaf net,
+# one that drives no buffer, delay cell, inverter or clock gate, whose
+# driver stands more than 250 um from the middle of its registers gets an
+# sg13g2_buf_4 at that middle driving all of them. The long wire then has
+# one load besides the builder's dummy loads, which stay on the driver. This runs ahead of the root delay, which counts the new stage.
+set leaf_distance 250.0
+set far_leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set loads {}
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[regexp {^sg13g2_(buf_|dlygate|inv_|s?lgcp)} [[$inst getMaster] getName]]} {
+      # A stage whose output drives nothing is one of the builder's dummy
+      # loads, which stays on the driver
+      set output [$inst findITerm [expr {[string match *lgcp* [[$inst getMaster] getName]] ? "GCLK" : [string match *inv_* [[$inst getMaster] getName]] ? "Y" : "X"}]]
+      if {$output ne "NULL" && [$output getNet] ne "NULL" && [llength [[$output getNet] getITerms]] > 1} {
+        set leaf 0
+        break
+      }
+      continue
+    }
+    lappend loads $iterm
+  }
+  if {!$leaf || ![llength $loads]} continue
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set x 0.0
+  set y 0.0
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set x [expr {$x + $pin_x}]
+    set y [expr {$y + $pin_y}]
+  }
+  set x [expr {$x / [llength $loads]}]
+  set y [expr {$y / [llength $loads]}]
+  set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}]
+  if {$distance > $leaf_distance} { lappend far_leaves [list $net $loads $x $y $distance] }
+}
+set count 0
+foreach far $far_leaves {
+  lassign $far net loads x y distance
+  set name "leaf_near_$count"
+  set pins [lmap iterm $loads { get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }]
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+    -buffer_name $name -net_name ${name}_out
+  [[lindex $loads 0] getNet] setSigType CLOCK
+  puts [format "clock_tree: %s drove %d loads from %.0f um, now through %s" [$net getName] [llength $loads] $distance $name]
+  incr count
+}
+puts "clock_tree: $count far leaf nets given a buffer beside their loads"
+
 # Lift every tree's mean arrival at the slow corner to the chip's common
 # insertion target of 2.7 ns. The arbiter and the deinterlacer build their
 # clk trees to the same figure, and in the test modes the tester drives all
