@@ -226,15 +226,6 @@ for {set pass 0} {$pass < [llength $lift_cells]} {incr pass} {
       dict lappend groups [$net getName] $member
     }
   }
-  if {[info exists longer]} {
-    dict for {name inst} $longer {
-      set next [expr {[lsearch $lift_cells [[$inst getMaster] getName]] + 1}]
-      if {$next < [llength $lift_cells]} {
-        $inst swapMaster [[ord::get_db] findMaster [lindex $lift_cells $next]]
-      }
-    }
-    unset longer
-  }
   dict for {net members} $groups {
     set loads [lmap member $members { lindex $member 0 }]
     set x 0.0
@@ -251,6 +242,17 @@ for {set pass 0} {$pass < [llength $lift_cells]} {incr pass} {
     [[sta::sta_to_db_pin [lindex $loads 0]] getNet] setSigType CLOCK
     incr lifted
     incr registers $count
+  }
+  if {[info exists longer]} {
+    dict for {name inst} $longer {
+      set next [expr {[lsearch $lift_cells [[$inst getMaster] getName]] + 1}]
+      if {$next < [llength $lift_cells]} {
+        # After the new stages: a stage inserted after a resize in the same
+        # pass stopped the flow (EST-0104, inconsistent parasitics state)
+        replace_cell [$inst getName] [lindex $lift_cells $next]
+      }
+    }
+    unset longer
   }
 }
 set early [early_stream_pins $stream_pins $stream_floor]
