@@ -646,6 +646,16 @@ the builder used ``sg13g2_buf_16`` throughout, and over the current
 buffer, whose 48 gated beat clocks each get a subtree, its buffers filled
 up to 60% of the cell area.
 
+The builder puts each leaf buffer at its tree level's tap, which is not
+always near the leaf's registers. On the small ``tck`` tree three leaf
+buffers stood 330 to 440 um from the TAP flip-flops that they clock, and
+the routed leaf wire took their clock pin slew over the 150 ps limit at
+the typical corner. So the tree step gives every leaf net whose driver
+stands more than 250 um from the middle of its registers an
+``sg13g2_buf_4`` at that middle, ahead of the root stages below, which
+then count it. On the layout of this release it fired on those three
+``tck`` leaves and on one blend row leaf (303 um).
+
 This tree stands in place of the plan's trunk down the central column,
 branching into the channels. The registers that a trunk would serve sit
 mainly under the north edge and over the current buffer, not along the
