@@ -15,7 +15,7 @@ the ``LOOP`` register. Every testbench run named here passes on the RTL,
 in signoff's bench check at commit 9778760, and prints a decision loop
 of 8. In the first whole sign-off run every run also passed on the
 synthesized and the final netlist, from three random starts and from all
-ones (runs/first-signoff.rst). A row is closed only when all of its
+ones (run record First whole sign-off run). A row is closed only when all of its
 covers pass.
 
 First review
@@ -126,7 +126,7 @@ First review
      - No change. Synthesis settings alone move the count by half, so the
        bar is a ceiling against a runaway netlist. The planned size is
        held by the cell count at first synthesis and by ``BLEND_LANES``.
-     - The cell count at first synthesis, recorded in ``runs/first-synthesis.rst``
+     - The cell count at first synthesis, recorded in the run record First synthesis
 
 Second review
 -------------

@@ -65,9 +65,9 @@ every pin to its edge and layer and the north pins to that order.
      - ``VDD`` 41 straps, ``VSS`` 42 straps, 4 um wide
      - Pairs at a pitch of 53.085 um, full height
 
-In the trial hand-off of the eco2 layout (the routed ECO of the run record
-Routed timing ECO), the north pins run from x = 169.44 um to 2,091.84 um
-and the west pins from y = 1,377.6 um down to 1,007.16 um.
+In the release 1.0 hand-off (Samarinda-MAR run records, Signed-off run
+for release 1.0), the north pins run from x = 169.44 um to
+2,091.84 um and the west pins from y = 1,377.6 um down to 1,007.16 um.
 
 Power
 -----
@@ -101,10 +101,10 @@ each rail inside the block, measured from these points at 1.25 times the
 larger of the sustained workload's power and the power of the March test
 on all eleven macros. Your own drop from the supply to the feed points
 comes on top, so share out the chip's allowance with the block's 2%. On
-the eco2 layout the project's IR check read 1.204% at worst (VDD at the
-fast corner, 146.1 mW, which is 1.25 times the workload's power), and the
-sign-off run of that layout read 0.878% at the workload's own power. The
-same sign-off run gave 84.6 mW at the typical corner for the workload.
+the release 1.0 layout the project's IR check read 0.966% at worst (VDD at the fast corner,
+124.6 mW, which is 1.25 times the workload's power), and the sign-off run
+of that layout read 0.694% at the workload's own power. The same sign-off run gave 71.1 mW at the
+typical corner for the workload.
 
 Clocks
 ------
@@ -139,11 +139,12 @@ included. ``cfg_clk`` and ``tck`` are built to the same target, so that
 the test modes, which time the three clocks together, need no hold repair
 between them.
 
-On the eco2 layout the project's clock check read an insertion of
-2.610 ns and a skew of 0.389 ns at the slow corner (1.232 ns and 0.171 ns
-at the fast corner). The stream port registers arrived between 2.352 ns
-and 2.554 ns, so one register (``u_sequencer.release_limit[10]``) lies
-48 ps below the window. Each timing model carries the tree's latency from
+On the release 1.0 layout the project's clock check read an insertion
+of 2.693 ns and a skew of 0.404 ns at the slow corner (1.206 ns and
+0.200 ns at the fast corner), the same in every mode. The stream port
+registers arrive between 2.452 ns and 2.636 ns at the slow corner, inside
+the window, at all 881 of them in func, bist and tap and all 1,578 in
+shift and capture. Each timing model carries the tree's latency from
 the clock pin as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs,
 which your tree builder can balance against.
 
@@ -357,8 +358,8 @@ order from ``scan_in`` to ``scan_out``.
      - The clock port behind the flip-flop's clock pin, or behind the
        latch's enable
 
-In the eco2 trial hand-off the chains hold 1,005 or 1,006 flip-flops
-each (8,043 in all) and four lockup latches, one on each of chains 0
+In the release 1.0 hand-off the chains hold 1,028 or 1,029 flip-flops
+each (8,231 in all) and four lockup latches, one on each of chains 0
 to 3, and the order equals the one that the project's scan shift
 simulation passed on that layout.
 
@@ -444,69 +445,65 @@ commit, and the size and checksum of each file.
      - File
      - Made by
      - Read back
-     - Run and commit (eco2 trial)
+     - Run and commit
    * - GDS
      - ``smar.gds``
      - The ECO's flow run (``6_final.gds``)
      - KLayout: one top cell ``smar``, box equal to the die, no TopMetal2,
        every pin labelled and drawn as the abstract gives it, no metal of
        another net where the abstract leaves a layer open
-     - eco2 layout, flow of 193e927
+     - Release 1.0 layout, flow and ECO of b795fad
    * - Netlists
      - ``smar.v``, ``smar_pg.v`` (with supplies)
      - The sign-off run, from the final database, antenna diodes included
      - OpenSTA, with each SPEF and SDC
-     - Sign-off run of the eco2 layout, recorded at 56e000e
+     - ``signoff run --release`` of the release 1.0 layout at 70ce81c
    * - Parasitics
      - ``smar_CORNER.spef`` for slow_1p08V_125C, typ_1p20V_25C and
        fast_1p32V_m40C
      - The sign-off run's extraction (slow with maximum RC, fast with
        minimum RC)
      - OpenSTA finds every driver that has a load annotated
-     - Sign-off run of the eco2 layout, recorded at 56e000e
+     - ``signoff run --release`` of the release 1.0 layout at 70ce81c
    * - Abstract
      - ``smar.lef``
      - ``write_abstract_lef`` and ``scripts/handoff_lef.py``
      - OpenROAD: size, class, pins on their edges and layers,
        obstructions on Metal1 to Metal5 and TopMetal1 clear of the pins
-     - Trial hand-off at 307c2b6, scripts not yet committed
+     - ``make handoff`` at 70ce81c
    * - Constraints
      - ``smar_MODE_CORNER.sdc`` for each mode at slow_1p08V_125C and
        fast_1p32V_m40C
      - ``write_sdc`` after the mode's SDC is read as sign-off reads it
      - Plain OpenSTA with no environment, with the netlist and SPEF,
        gives sign-off's worst setup and hold slack
-     - Trial hand-off at 307c2b6, scripts not yet committed
+     - ``make handoff`` at 70ce81c
    * - Timing models
      - ``smar_MODE_CORNER.lib``, the same ten
      - ``write_timing_model``, one corner a session, from the mode's
        hand-off SDC without its driving cells
      - OpenROAD links each as the cell ``smar`` and holds its ports to the
        abstract's; every delay is shorter at the fast corner
-     - Trial hand-off at 307c2b6, scripts not yet committed
+     - ``make handoff`` at 70ce81c
    * - Pin table
      - ``smar_pins.csv``
      - ``scripts/handoff_lef.py``, from the abstract
      - With the abstract
-     - Trial hand-off at 307c2b6, scripts not yet committed
+     - ``make handoff`` at 70ce81c
    * - Chain order
      - ``smar_scan_chains.csv``
      - ``scripts/handoff_chains.tcl``, walking the final database
      - Equal to the order that the scan shift simulation reads
-     - Trial hand-off at 307c2b6, scripts not yet committed
+     - ``make handoff`` at 70ce81c
    * - TAP table
      - ``smar_tap.txt``
      - ``scripts/handoff_tap.py``, from the RTL and the netlist
      - Against the interface, section Test access port
-     - Trial hand-off at 307c2b6, scripts not yet committed
-
-The sign-off run behind the eco2 trial ended in SIGNOFF FAIL, so those
-views are not signed off, and the trial was made with the verdict check
-relaxed (``HANDOFF_VERDICTS="PASS FAIL"``).
+     - ``make handoff`` at 70ce81c
 
 The timing models have no derates, since ``write_timing_model`` leaves
 them out, so apply your own to the cell ``smar`` as to any macro. Their
 arcs include the block's clock tree from each clock pin, and no input's
 driving cell. ``VDD`` and ``VSS`` are supply pins of the models. The
-models' ``area`` (2,986,692 um2 in the eco2 trial) is not the outline's,
+models' ``area`` (2,986,770 um2 in release 1.0) is not the outline's,
 so take the size from the abstract.

@@ -65,25 +65,27 @@ nothing may stay open: every check must pass, and no row of
 from that layout and run, refuses a run that did not read this very GDS
 and database, and reads every view back with the tool that consumes it.
 
+Run and commit
+~~~~~~~~~~~~~~
+
+Release 1.0 comes from one clean run (Samarinda-MAR run records, Signed-off
+run for release 1.0): ``make signoff`` on an empty build ran the flow and
+the ECO of commit b795fad, and its sign-off step at commit 70ce81c, which
+changes no input of the flow or the ECO, ended in SIGNOFF PASS with every
+own check passing. ``signoff run signoff/smar.toml --release`` on the same
+layout ended in SIGNOFF PASS. ``make handoff SIGNOFF_OUT=build/signoff/release``
+wrote the views from that layout and the release run, and its
+``MANIFEST`` names both.
+
 Figures for the integrator
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The figures below come from the trial hand-off of the eco2 layout (the
-routed ECO of the run record Routed timing ECO) and from the whole
-sign-off run and own checks on that layout. That sign-off run ended in
-SIGNOFF FAIL, so they describe a trial and not this release. The later
-clean run of the run record Whole sign-off from an empty build met setup
-(+0.099 ns), hold (+0.054 ns) and every electrical limit and matched the
-final netlist to the RTL, but its hand-off stopped at the chain walk on
-the scan flip-flop that its ECO had sized up, so no views were written
-from it.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Requirement
-     - eco2 trial
+     - Release 1.0
      - Source
    * - Outline
      - fixed at RTL freeze
@@ -96,61 +98,58 @@ from it.
      - hand-off abstract
    * - Cells, macros
      -
-     - 53,456 placed cells, 11 macros, 62.0% of the core
+     - 53,953 placed cells, 11 macros, 60.2% of the core
      - sign-off
    * - Setup slack, slow corner
      - not negative
-     - -0.209 ns in func, bist and tap (4 endpoints)
+     - +0.062 ns (func, bist and tap)
      - sign-off, equal in the hand-off read-back
    * - Hold slack
      - not negative
-     - +0.043 ns worst (fast corner)
+     - +0.050 ns worst (fast corner)
      - sign-off, equal in the hand-off read-back
+   * - Clock pin slew, typical
+     - at most 150 ps
+     - 103.5 ps worst (u_sequencer.release_limit[6]), 0 of 8,277 pins over
+     - sign-off
    * - clk insertion, slow
      - at most 3.0 ns
-     - 2.610 ns
+     - 2.693 ns
      - clock check
    * - clk skew, slow
      - within 0.6 ns
-     - 0.389 ns
+     - 0.404 ns
      - clock check
    * - Stream port registers, slow
      - 2.4 to 3.0 ns
-     - 2.352 to 2.554 ns, one register below
+     - 2.452 to 2.636 ns
      - clock check
    * - Static IR drop
      - at most 2% a rail
-     - 1.204% (VDD, fast corner, 146.1 mW)
+     - 0.966% worst judged (VDD, fast corner, 124.6 mW, 1.25 times the workload); sign-off's own check 0.694% at workload power
      - IR check
    * - Power, workload, typical
      -
-     - 84.6 mW
+     - 71.1 mW
      - sign-off
    * - Scan chains
      - 8, within 2%
-     - 1,005 to 1,006 flip-flops, 4 lockup latches
+     - 1,028 to 1,029 flip-flops, 4 lockup latches
      - hand-off chain order
 
 Known misses and weaknesses
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-These stand open after the clean run, each with its figure in
-``signoff/pending`` or the project's README. A release needs the first
-three closed. Setup, hold, every electrical limit and the match of the
-final netlist to the RTL, open at the eco2 trial, are closed.
+Nothing stands in ``signoff/pending``. These weaknesses remain.
 
-- Clock pin slew at the typical corner is 151.8 ps against 150 ps at four
-  TAP flip-flops, whose tck leaf buffer stands 340 um from them.
-- Three of 881 stream port registers arrive below the 2.4 ns window in
-  func, bist and tap (from 2.323 ns), and six of 1,578 in shift and
-  capture. The tree step now lifts them, so far shown on a trial layout
-  only.
-- The ECO sized one scan flip-flop to sg13g2_sdfrbpq_2, which the chain
-  check, the shift and four-state simulations and the hand-off chain walk
-  do not accept. The ECO now keeps the flow's dont-use list.
-- The cell count is 25% over the planned 31,000.
+- The cell count is 25% over the planned 31,000, with the blend unit at
+  its smallest size.
 - Two control mutants survive (98 and 99), argued but not proved to
   change no output.
+- The final netlist's match to the RTL rests on 20,000 random cycles for
+  9 of 27,688 compare points; the rest is proved.
+- The flow's repair does not buffer the BIST enable, which its
+  functional case analysis holds constant; the ECO's first round does.
 
 The hand-off itself has these limits, which you must allow for.
 
@@ -163,7 +162,7 @@ The hand-off itself has these limits, which you must allow for.
   hand-off script rewrites them as supply pins. Written after a timing
   report, a model kept the derated clock arrival (``cfg_ack`` 0.09 ns late
   at the slow corner), so each model is written first in its session.
-- The flow's own ``6_final.v`` leaves out the 81 antenna diodes, which the
+- The flow's own ``6_final.v`` leaves out the 145 antenna diodes, which the
   parasitics name. The hand-off netlists are the sign-off run's, which
   keep them.
 - The typical corner has parasitics but no constraints or model.

@@ -570,10 +570,11 @@ The blend's fourth stage and the BIST collar registers kept at every
 memory came after the freeze and are not in the table. With them, at
 ``BLEND_LANES`` = 2, the sign-off command counts 49,482 cells after
 synthesis, and the placed design cells and macros fill 54.4% of the same
-core, within the specification's 54% +/- 2 points (floorplan check of the
-run in ``runs/clean-signoff.rst``). Placement buffers bring the placed
-total to 56.5%, and the tree, repair and ECO cells to 60.1% of the core
-on the final layout, with 8,231 scan flip-flops.
+core, within the specification's 54% +/- 2 points (floorplan check in
+the run record Signed-off run for release 1.0).
+Placement buffers bring the placed total to 56.5%, and the tree, repair
+and ECO cells to 60.2% of the core on the final layout, with 8,231 scan
+flip-flops.
 
 Floorplan
 ~~~~~~~~~

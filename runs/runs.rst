@@ -181,7 +181,7 @@ placement parasitics, so those slacks are estimates.
      - 0 (router and kit deck)
      - 995,360 um2 of cells
    * - `Stream port lift (swin) <stream-window.rst>`_
-     - this commit
+     - 856438d
      - GDS without ECO, clock check
      - +0.050 (global-route estimate)
      - -
@@ -189,3 +189,30 @@ placement parasitics, so those slacks are estimates.
      - 0
      - -
      - -
+   * - `Far-leaf rule, stopped in the tree step <release-signoff.rst>`_
+     - 0fa990e
+     - tree step (EST-0104 in the stream lift)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - `Tree step fix on a copy of that build (dbg) <release-signoff.rst>`_
+     - b795fad
+     - GDS without ECO, 6 threads
+     - -
+     - -
+     - -
+     - 0
+     - 0 (router)
+     - largest clock pin slew 103.5 ps typical (flow extraction)
+   * - `Clean make signoff for release 1.0 <release-signoff.rst>`_
+     - b795fad, sign-off again at 70ce81c
+     - GDS, whole sign-off, release run and own checks
+     - +0.062
+     - 0
+     - +0.050
+     - 0
+     - 0 (router and kit deck)
+     - 996,127 um2 of cells

@@ -12,47 +12,52 @@ BIST and an IEEE 1149.1 TAP. The die is 2,268.0 um by 1,417.5 um
 
 ![Final layout](runs/final-layout.png)
 
-The picture shows the routed layout after the timing ECO of the clean
-run in `runs/clean-signoff.rst` (macros blue, cells orange), drawn by
+The picture shows the signed-off layout after the timing ECO of the run
+in `runs/release-signoff.rst` (macros blue, cells orange), drawn by
 `make final-picture`.
 
 ## Targets and results
 
-All figures come from one `make signoff` on an empty build, recorded in
-`runs/clean-signoff.rst` (flow and ECO of commit 1c4ef15, sign-off step at
-commit 7c91c25, whose further changes touch no flow input), unless a row
-names another run. `runs/signoff.csv` holds that run's main figures, taken
-with `signoff run --record` on the same layout.
+The design is signed off. `make eco` and `make signoff` on an empty build
+at commit b795fad built the layout and passed every own check; the
+sign-off command's one failure there was the stale pending row of the
+clock slew that the run had closed. `make signoff` again at commit
+70ce81c, on that build with the flow and the ECO up to date, ended in
+SIGNOFF PASS with every own check passing, and `signoff run --release` on
+the same layout ended in SIGNOFF PASS (`runs/release-signoff.rst`).
+Commit 70ce81c changes only the pending list, the record of figures and
+the specification, none of them an input of the flow or the ECO. All
+figures below come from that layout, unless a row names another run.
+`runs/signoff.csv` holds its main figures, taken with
+`signoff run --record` on the same layout. Release 1.0 is the hand-off
+of that layout (`doc/release-notes.rst`).
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | Throughput | at most 128 cycles a block | 87 | bench test=workload |
 | Decision loop | at most 8 cycles | 8 in every run | bench, all runs |
-| Bench, RTL and netlists | all pass | 16 of 16 bench items on RTL, 22 of 22 gate items | sign-off |
-| Coverage | 90% lines and branches | pass | sign-off |
-| Mutants | 85% of 30, 70% of 20 in control | pass, 2 control survivors (98, 99) | sign-off |
+| Bench, RTL and netlists | all pass | 16 of 16 bench items on RTL, 22 of 22 gate items on the synthesised and final netlists | sign-off |
+| Coverage | 90% lines and branches | 99.7% of lines, 99.5% of branches | sign-off |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30; 18 of 20 in control (90%), survivors 98 and 99 | sign-off |
 | Cells | about 31,000 | 49,482 after synthesis (sign-off figure, BLEND_LANES 2), 38,885 without ABC buffers at the floorplan netlist of 65e0f7e; 25% over | sign-off, first synthesis |
-| Outline | 1.6:1, 54% | 2,268.0 x 1,417.5 um; design cells and macros 54.4% of the core at placement, 60.1% with all added cells after the ECO | floorplan check |
-| Setup, slow corner, all modes | no negative slack | +0.099 ns | sign-off |
-| Hold, both corners, all modes | no negative slack | +0.054 ns | sign-off |
-| Slew, capacitance, fanout, port buffers | Liberty and SDC limits | pass | sign-off |
-| Clock pin slew at typical | at most 150 ps | 151.8 ps at 4 TAP flip-flops (tck) | sign-off |
+| Outline | 1.6:1, 54% | 2,268.0 x 1,417.5 um; design cells and macros 54.4% of the core at placement, 60.2% with all added cells after the ECO | floorplan check |
+| Setup, slow corner, all modes | no negative slack | +0.062 ns | sign-off |
+| Hold, both corners, all modes | no negative slack | +0.050 ns | sign-off |
+| Slew, capacitance, fanout, port buffers | Liberty and SDC limits | pass, 46 of 46 | sign-off |
+| Clock pin slew at typical | at most 150 ps | 103.5 ps worst (u_sequencer.release_limit[6]), 0 of 8,277 pins over | sign-off |
 | Equivalence to synthesis | proved | proved | sign-off |
-| Final netlist against RTL | proved or matched | pass (9 of 27,688 compare points on 20,000 random cycles) | sign-off |
+| Final netlist against RTL | proved or matched | pass (9 of 27,688 compare points on 20,000 random cycles, the rest proved) | sign-off |
 | Crossings, structure | clean | clean | sign-off |
-| clk insertion | at most 3.0 ns | 2.682 ns slow, 1.197 ns fast | clock check |
-| clk skew | within 0.6 ns | 0.387 ns slow, 0.188 ns fast | clock check |
-| Stream port clock arrival | 2.4 to 3.0 ns | 2.323 to 2.620 ns, 3 of 881 below in func; 6 of 1,578 below in shift and capture | clock check |
-| Scan chains | 8, within 2% | 8 of 1,028 to 1,029 at stitching; the check on the final layout fails on one flip-flop that the ECO sized up | chain check |
-| IR drop at 1.25 x max(workload, March) | 2% a rail | 0.961% worst judged (VDD, fast corner, 124.3 mW, 1.25 times the workload); sign-off's own check at workload power passes | IR check, sign-off |
+| clk insertion | at most 3.0 ns | 2.693 ns slow, 1.206 ns fast | clock check |
+| clk skew | within 0.6 ns | 0.404 ns slow, 0.200 ns fast | clock check |
+| Stream port clock arrival | 2.4 to 3.0 ns | 2.452 to 2.636 ns at 881 registers in func, bist and tap and at 1,578 in shift and capture | clock check |
+| Scan chains | 8, within 2% | 8 of 1,028 to 1,029 flip-flops (0.10% apart), 4 lockup latches | chain check |
+| Shift through every chain, final netlist | passes | pass | scan shift simulation |
+| March test from the TAP, final netlist | all eleven macros pass | pass | sign-off gatesim, test=bist |
 | March test fail path | status names exactly the faulty macro | pass on RTL and on the final netlist | `tests/cases/bist_fault.sh` |
+| IR drop at 1.25 x max(workload, March) | 2% a rail | 0.966% worst judged (VDD, fast corner, 124.6 mW, 1.25 times the workload); sign-off's own check 0.694% at workload power | IR check, sign-off |
 | DRC, LVS, antennas, routing | clean | clean (density not checked by sign-off) | sign-off |
-| Power, workload | | 70.9 mW typical | sign-off |
-
-The design is not signed off. Only a whole `signoff run signoff/smar.toml`
-that ends in SIGNOFF PASS signs it off, and the clean run ended in
-SIGNOFF FAIL on clock slew (4 pins, 1.8 ps over) and on the record of
-the excepted endpoints, which has since been taken again.
+| Power, workload | | 71.1 mW typical | sign-off |
 
 ## RTL freeze
 
@@ -69,36 +74,28 @@ test, and a new run of the whole flow.
 Closed: specification, interface and design review (`doc/`), the model,
 the full RTL and testbench, constraints for the five modes, the flow from
 synthesis to GDS at the frozen outline with scan chains, buffered scan
-ports, tie sharing, clock trees to the common insertion target and
-routing with no DRC, antenna or overflow, the routed timing ECO that
-closes on sign-off's own extraction (`make eco`), setup, hold and
-electrical limits in every mode and corner, the final netlist matched to
-the RTL, the project's own checks with their bad inputs, coverage in CI,
-`make signoff` and `make handoff`. The March test's fail path is run on
-RTL and on the final netlist with injected faults (`tests/cases/bist_fault.sh`).
+ports, tie sharing, clock trees to the common insertion target with the
+stream port registers inside their window, routing with no DRC, antenna
+or overflow, the routed timing ECO that closes on sign-off's own
+extraction (`make eco`), every sign-off check, the project's own checks
+with their bad inputs, coverage in CI, `make signoff`, and the hand-off
+views of `make handoff` with their integration notes
+(`doc/integration.rst`) and release notes (`doc/release-notes.rst`).
+`signoff/pending` is removed, since nothing is open.
 
-Open, each with its figure in `signoff/pending`:
+Open, and known weaknesses:
 
-- Clock pin slew at the typical corner is 151.8 ps against 150 ps at 4
-  TAP flip-flops. Their tck leaf buffer stands 340 um from them. The tree
-  step needs a rule that puts a leaf driver near its sinks.
-- Some stream port registers arrive below the insertion window: 3 of 881
-  arrive from 2.323 ns in func, bist and tap, and 6 of 1,578 in
-  shift and capture. The tree step now lifts the early port registers on
-  their own leaves (`flow/clock_tree.tcl`), which a trial took through
-  routing (`runs/stream-window.rst`); no clean run has used it yet.
-- The ECO sized one scan flip-flop up to sg13g2_sdfrbpq_2, so the chain
-  check, the shift simulation and the four-state simulation failed on the
-  clean run's final layout. `flow/eco.tcl` now keeps the flow's dont-use
-  list; no clean run has used it yet.
 - The cell count is 25% over the planned 31,000 with `BLEND_LANES` at its
   lowest value of 2 (`runs/first-synthesis.rst`).
 - Control mutants 98 and 99 survive. Both are argued in
   `runs/mutant-tests.rst` to change no output in any cycle; that was
   shown by simulation of every run with a checksum of all outputs, not
   proved.
-- The hand-off views and release 1.0 wait for a run that ends in SIGNOFF
-  PASS.
+- The first extraction of every ECO so far has found the BIST enable
+  unbuffered (38 slew misses), because the flow's functional case
+  analysis holds it constant during repair; the ECO's round fixes it. The
+  flow itself does not.
+- The hand-off's own limits are listed in the release notes.
 
 ## Use
 
@@ -119,16 +116,19 @@ minutes on 15 cores.
 
 `make signoff` builds the layout to GDS from a clean checkout (about 65
 minutes on 8 threads), runs the timing ECO in rounds, each judged on the
-sign-off command's own extraction (about 25 minutes for one round), runs
+sign-off command's own extraction (about 20 minutes for one round), runs
 `signoff run signoff/smar.toml` (about 50 minutes) and then the project's
-own checks (about 15 minutes). It runs outside CI.
+own checks (about 40 minutes, most of it the IR check's power
+simulations). It runs outside CI. A release adds
+`signoff run signoff/smar.toml --release --out build/signoff/release` on
+the same layout (about 35 minutes).
 
 | Target | What it does |
 | --- | --- |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | flow stages; each reruns from the first stage whose inputs changed in content |
 | `make eco` | the timing ECO on the routed layout (`flow/eco_rounds.sh`, `flow/eco.tcl`), in rounds until the sign-off command's extraction meets slack and electrical, as the flow variant `eco`, which sign-off and the hand-off views read |
 | `make signoff` | the whole flow, the sign-off command and the own checks below |
-| `make handoff` | GDS, LEF, netlist, SPEF, chain order, and a Liberty model and SDC for each mode, in `build/handoff` |
+| `make handoff` | from the ECO's layout and a sign-off run that ended in SIGNOFF PASS: GDS, LEF and pin table, netlists, the sign-off run's SPEF, a Liberty model and SDC for each mode at the slow and fast corners, the chain order and the TAP table, each read back, in `build/handoff` with a `MANIFEST` |
 | `make check`, `early`, `timing`, `picture` | floorplan and chain checks, early sign-off and placed timing on the placed database, placement picture |
 | `make final-picture` | picture of the ECO's final layout |
 
