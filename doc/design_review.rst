@@ -204,3 +204,73 @@ Second review
        reaches the buffer early.
      - ``test=stalls`` with ``out_ready`` stalled at random, and the
        sign-off slack check on the final layout
+
+Release 1.1 review
+------------------
+
+The plan of release 1.1, the MC_OFF change made as an ECO on the routed
+1.0 layout with spare cells, was reviewed in the same way. Rows 19 to 23
+are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 28 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Cover
+   * - 19
+     - Forcing the decision to keep the zero candidate gated the decision
+       compare, which selects the sequencer's loop address, the tightest
+       path of 1.0 (+0.062 ns at sign-off). The copied cone is unsized
+       synthesis output in leftover sites, with no start cell allowed to
+       move, so setup would miss.
+     - serious
+     - In an MC_OFF field the candidate unit forms every candidate as the
+       zero vector. No register of the decision unit or the sequencer
+       changes its next state.
+     - The ECO stage's list of changed registers, which fails on a
+       register of ``u_decision`` or ``u_sequencer``, and the slack check
+       of ``smar-mc_off``
+   * - 20
+     - A tied spare scan flip-flop is in no chain and has no clock, so the
+       chain check reports it, the shift simulation stops on it and the
+       clock check fails on a sink that no clock reaches.
+     - serious
+     - The three checks skip instances named ``spare_*``, give the reason
+       in the script, and print the count skipped, which must equal the
+       spare table's count of flip-flops.
+     - Each check on the 1.1 layout, and a bad input in which a
+       flip-flop outside the spare grid is left out of a chain
+   * - 21
+     - Leaves are built with clusters of eight, the Liberty fanout limit.
+       The nearest leaf to a new register in the packed north band already
+       drives eight sinks, and a ninth fails the fanout check in every
+       mode.
+     - serious
+     - The new register takes the nearest leaf of the same gated domain
+       with fewer than eight sinks, or a new leaf buffer on that leaf's
+       driver.
+     - The electrical check of ``smar-mc_off`` and
+       ``scripts/clock_check.sh`` on the 1.1 layout
+   * - 22
+     - A write during a field must read back at once and must not change
+       the field in progress. With one flip-flop either the read returns
+       the old value or the field in progress changes.
+     - serious
+     - The register bit beside the read multiplexer and its field copy
+       beside its loads, both scan flip-flops with a chain position and
+       a clock leaf of their own.
+     - ``test=mc_off``, which changes MC_OFF during a field, reads it back
+       and checks the field in progress and the next one
+   * - 23
+     - With MC_OFF in ``CONTROL``, writing 0x2 after reset clears NO_PREV,
+       and the first field waits for a previous field that does not exist.
+       A read-modify-write races the field start's clear of NO_PREV.
+     - serious
+     - MC_OFF is bit 0 of a new register ``TUNE`` at 0x0B, unmapped in
+       1.0. ``CONTROL`` keeps its 1.0 meaning.
+     - ``test=mc_off``, which writes ``TUNE`` right after reset, and
+       ``test=registers`` with ``TUNE`` in its map

@@ -233,6 +233,11 @@ Registers
      - R
      - 0x0000_0000
      - [7:0] longest decision loop since reset, in ``clk`` cycles
+   * - 0x0B
+     - ``TUNE``
+     - RW
+     - 0x0000_0000
+     - [0] MC_OFF (release 1.1; unmapped in release 1.0)
 
 Bits not listed read as 0 and ignore writes.
 
@@ -273,12 +278,20 @@ Bits not listed read as 0 and ignore writes.
    registered. ``LOOP`` holds the largest count since ``rst_n``, saturated
    at 255.
 
+``TUNE``
+   MC_OFF set means that the next field to start is filtered without motion
+   compensation: every candidate, and so every vector on ``vout_*``, is the
+   zero vector (Samarinda-MAR specification, A field without motion
+   compensation). The bit keeps its value across fields until it is
+   written. ``CONTROL`` is not affected by it. In release 1.0 address 0x0B
+   is unmapped, so it reads 0 and ignores writes.
+
 Field start and register timing
    A field starts in the cycle in which its first ``cur_*`` beat moves.
    The block takes that beat only after the last ``out_*`` beat of the
    previous field has moved, so two fields never overlap. At the start
-   the block takes its own copy of ``FIELD``, NO_PREV, ``PENALTY``,
-   ``GLOBAL`` and the weights, and uses it for the whole field. The
+   the block takes its own copy of ``FIELD``, NO_PREV, MC_OFF,
+   ``PENALTY``, ``GLOBAL`` and the weights, and uses it for the whole field. The
    ``ref_*`` and ``vin_*`` beats of a field are taken only after it has
    started. A write that reaches the ``clk`` domain before a field starts
    applies to that field, and a later one to the next field. A write that

@@ -14,8 +14,8 @@ computes and how it is built.
 Processing
 ----------
 
-The block reads the values of the ``FIELD``, ``CONTROL``, ``PENALTY``,
-``GLOBAL`` and ``WEIGHTn`` registers when a field starts. In the rules
+The block reads the values of the ``FIELD``, ``CONTROL``, ``TUNE``,
+``PENALTY``, ``GLOBAL`` and ``WEIGHTn`` registers when a field starts. In the rules
 below W is the number of blocks a row, H the number of lines (at least 16),
 R = ceil(H / 8) the number of block rows, and (x, r) a block's column and
 row. Division of a signed value by a power of two rounds towards minus
@@ -169,6 +169,25 @@ For every pixel of the block, with the current luma Yc and chroma Uc:
 
 The cleaned pixel (U, Y) goes to ``out_*``, and in the arbiter's memory it
 becomes the next field's reference.
+
+A field without motion compensation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 adds the ``TUNE`` register. In a field that starts with
+MC_OFF set, the candidate unit forms every candidate as the zero vector.
+The L and UR candidates are then zero as well, because they are winners of
+the same field. Every SAD is the zero vector's SAD, the winner is the zero
+vector, and the block error is the zero vector's SAD. The zero vector goes
+to ``vout_*`` and to the upper-row vector memory, and the block filters in
+time only. The field takes its ``ref_*`` and ``vin_*`` beats, keeps its
+block schedule and decision loop, and updates ``LOOP`` exactly as with
+MC_OFF clear. A field that starts with MC_OFF clear is processed exactly as
+in release 1.0. NO_PREV takes precedence: a field that starts with both set
+is a field with no previous field.
+
+The select of the zero vector sits in the candidate registers, not in the
+decision unit or the sequencer, because the decision loop has no room for
+another gate level.
 
 A field with no previous field
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
