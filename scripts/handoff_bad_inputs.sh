@@ -56,7 +56,8 @@ sed 's/^    LAYER TopMetal1 ;$/    LAYER TopMetal2 ;\n     RECT  0 0 10 10 ;\n  
   "$handoff/work/raw.lef" > "$work/raw_topmetal2.lef"
 expect lef_topmetal2 "FAIL obstructions on" \
   "$python" scripts/handoff_lef.py --raw "$work/raw_topmetal2.lef" --tech "$tech" \
-  --layers Metal1,Metal2,Metal3,Metal4,Metal5,TopMetal1 --free TopMetal2 --lef "$work/x.lef" --pins "$work/x.csv"
+  --layers Metal1,Metal2,Metal3,Metal4,Metal5,TopMetal1 --free TopMetal2 --antenna "$handoff/work/antenna.csv" \
+  --lef "$work/x.lef" --pins "$work/x.csv"
 
 # A GDS with a foreign wire beside a pin and a TopMetal2 shape
 cat > "$work/damage.py" << 'EOF'
@@ -80,6 +81,33 @@ awk '/^    LAYER Metal3 ;$/ {print; print "     RECT  0 0 2268 1417.5 ;"; skip =
      /^    LAYER/ {skip = 0} !(skip && /RECT/)' "$handoff/smar.lef" > "$work/covered.lef"
 expect lef_covered "covers pin shape" \
   env SMAR_TECH_LEF="$tech" SMAR_LEF="$work/covered.lef" SMAR_DIE=2268.0,1417.5 \
+  SMAR_OBS_LAYERS=Metal1,Metal2,Metal3,Metal4,Metal5,TopMetal1 SMAR_FREE_LAYERS=TopMetal2 \
+  openroad -no_init -no_splash -exit scripts/handoff_lef_check.tcl
+
+# An abstract with one gate area doubled, one pin without its diffusion
+# area and one without antenna figures at all
+"$python" - "$handoff/smar.lef" "$work/antenna.lef" << 'EOF'
+import re, sys
+text = open(sys.argv[1]).read()
+def pin(name, change):
+    global text
+    start = text.index(f"\n  PIN {name}\n")
+    end = text.index(f"\n  END {name}\n", start)
+    text = text[:start] + change(text[start:end]) + text[end:]
+pin("cfg_addr[0]", lambda body: re.sub(r"ANTENNAGATEAREA ([\d.]+)",
+                                       lambda match: f"ANTENNAGATEAREA {2 * float(match.group(1)):.6f}", body))
+pin("tdo", lambda body: re.sub(r"\n    ANTENNADIFFAREA [^\n]*", "", body))
+pin("tms", lambda body: re.sub(r"\n +ANTENNA[^\n]*", "", body))
+open(sys.argv[2], "w").write(text)
+EOF
+antenna_check() {
+  openroad -python -no_init -no_splash scripts/handoff_antenna_check.py --lef "$1" --source "$handoff/work/source.json" \
+    --cells "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef" "$PDK_ROOT"/ihp-sg13g2/libs.ref/sg13g2_sram/lef/*.lef
+}
+expect lef_antenna_gate "pin cfg_addr\[0\]: ANTENNAGATEAREA .* the database gives" antenna_check "$work/antenna.lef"
+expect lef_antenna_diff "pin tdo: 0 ANTENNADIFFAREA statements" antenna_check "$work/antenna.lef"
+expect lef_antenna_model "pin tms has no antenna model" \
+  env SMAR_TECH_LEF="$tech" SMAR_LEF="$work/antenna.lef" SMAR_DIE=2268.0,1417.5 \
   SMAR_OBS_LAYERS=Metal1,Metal2,Metal3,Metal4,Metal5,TopMetal1 SMAR_FREE_LAYERS=TopMetal2 \
   openroad -no_init -no_splash -exit scripts/handoff_lef_check.tcl
 
@@ -146,6 +174,67 @@ cp "$handoff/smar_tap.txt" "$work/manifest/"
 echo "not the layout" > "$work/manifest/smar.gds"
 expect manifest_gds "is not the GDS" \
   "$python" scripts/handoff_manifest.py --handoff "$work/manifest" --source "$handoff/work/source.json" --seconds 0
+
+# The trial top of this hand-off, from make handoff-trial, holds the routed
+# layout that the next cases reuse
+trial=$handoff/work/trial
+if [ ! -f "$trial/trial_top.spef" ] || [ ! -f "$trial/trial_frame.gds" ]; then
+  echo "handoff_bad_inputs: MISSED trial cases: no trial top in $trial, run make handoff-trial first"
+  missed=$((missed + 1))
+else
+  # An abstract without antenna figures
+  mkdir -p "$work/plain"
+  for path in "$handoff"/*; do
+    [ -f "$path" ] && ln -s "$path" "$work/plain/"
+  done
+  rm "$work/plain/smar.lef"
+  grep -v "ANTENNA" "$handoff/smar.lef" > "$work/plain/smar.lef"
+  expect trial_antenna "block pins carry no antenna figures" \
+    "$python" scripts/trial_top.py --handoff "$work/plain" --work "$work/trial_plain" --steps route
+
+  # A func model whose clock-to-output arc of cur_ready is 10% slower
+  mkdir -p "$work/scaled"
+  for path in "$handoff"/*; do
+    [ -f "$path" ] && ln -s "$path" "$work/scaled/"
+  done
+  rm "$work/scaled/smar_func_slow_1p08V_125C.lib"
+  "$python" - "$handoff/smar_func_slow_1p08V_125C.lib" "$work/scaled/smar_func_slow_1p08V_125C.lib" << 'EOF'
+import re, sys
+text = open(sys.argv[1]).read()
+start = text.index('\n    pin("cur_ready") {')
+end = text.index("\n    }\n", start)
+scale = lambda match: match.group(1) + ",".join(f"{1.1 * float(value):.5f}" for value in match.group(2).split(",")) + '")'
+body = re.sub(r'((?:cell_rise|cell_fall)\(template_\d+\) \{\s*index_1\("[^"]*"\);\s*values\(")([^"]*)"\)', scale,
+              text[start:end])
+open(sys.argv[2], "w").write(text[:start] + body + text[end:])
+EOF
+  expect trial_scaled_arc "MISS func cur out" \
+    "$python" scripts/trial_top.py --handoff "$work/scaled" --work "$work/trial_scaled" --layout "$trial" \
+    --steps timing --modes func
+
+  # A frame with a Metal4 wire 0.1 um from one of the top's wires
+  "$python" - "$trial/trial_frame.gds" "$work/frame_spacing.gds" << 'EOF'
+import sys
+import klayout.db as db
+layout = db.Layout()
+layout.read(sys.argv[1])
+top = layout.top_cell()
+metal4 = layout.layer(50, 0)
+wires = [shape.dbbox() for shape in top.shapes(metal4).each() if shape.dbbox().height() > 2]
+wire = max(wires, key=lambda box: box.top)
+top.shapes(metal4).insert(db.DBox(wire.right + 0.1, wire.top - 2, wire.right + 0.3, wire.top - 0.5))
+layout.write(sys.argv[2])
+EOF
+  block=$(sed -n 's/^trial_top: die [0-9.]* x [0-9.]* um, block \([0-9.]*\) x \([0-9.]*\) um at (\([0-9.]*\), \([0-9.]*\))$/\3 \4 \1 \2/p' \
+    "$trial/trial_top.log" | awk '{print $1 "," $2 "," $1 + $3 "," $2 + $4}')
+  frame_drc() {
+    klayout -b -r "$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/ihp-sg13g2.drc" -rd input="$work/frame_spacing.gds" \
+      -rd topcell=trial_frame -rd report="$work/frame_spacing.lyrdb" -rd run_mode=deep -rd threads=4 -rd log=/dev/null \
+      > "$work/frame_spacing_deck.log" 2>&1 &&
+    "$python" scripts/trial_top_gds.py markers --report "$work/frame_spacing.lyrdb" --block "$block" --inset 3 --guard 1
+  }
+  expect trial_drc "MISS 1 M4" frame_drc
+fi
 
 echo "handoff_bad_inputs: $caught caught, $missed missed"
 [ "$missed" -eq 0 ]

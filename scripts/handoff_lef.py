@@ -95,8 +95,41 @@ def edge(rect, width, height):
     return sides[0] if len(sides) == 1 else ""
 
 
-def number(value):
-    return f"{value:.3f}".rstrip("0").rstrip(".")
+def number(value, digits=3):
+    return f"{value:.{digits}f}".rstrip("0").rstrip(".")
+
+
+def read_antenna(path):
+    """Return {pin: (pin layer, gate, diff, [(figure, layer, area)])} from the antenna table."""
+    figures = {}
+    lines = path.read_text().splitlines()
+    if not lines or lines[0] != "pin,figure,layer,um2":
+        raise AbstractError(f"{path}: not an antenna table")
+    for line in lines[1:]:
+        pin, figure, layer, value = line.split(",")
+        entry = figures.setdefault(pin, [None, None, None, []])
+        if figure in ("gate", "diff"):
+            entry[0] = layer
+            entry[1 if figure == "gate" else 2] = float(value)
+        elif figure in ("metal", "cut"):
+            entry[3].append((figure, layer, float(value)))
+        else:
+            raise AbstractError(f"{path}: unknown figure {figure} of pin {pin}")
+    for pin, (layer, gate, diff, areas) in figures.items():
+        if gate is None or diff is None or not any(figure == "metal" for figure, _, _ in areas):
+            raise AbstractError(f"{path}: pin {pin} lacks its gate, diffusion or metal area")
+    return figures
+
+
+def antenna_lines(layer, gate, diff, areas):
+    """LEF 5.8 antenna statements of one pin, each with its layer."""
+    lines = [f"    ANTENNAPARTIALMETALAREA {number(area, 6)} LAYER {name} ;" for figure, name, area in areas
+             if figure == "metal"]
+    lines += [f"    ANTENNAPARTIALCUTAREA {number(area, 6)} LAYER {name} ;" for figure, name, area in areas
+              if figure == "cut"]
+    lines += [f"    ANTENNADIFFAREA {number(diff, 6)} LAYER {layer} ;", "    ANTENNAMODEL OXIDE1 ;",
+              f"      ANTENNAGATEAREA {number(gate, 6)} LAYER {layer} ;"]
+    return lines
 
 
 def main():
@@ -105,6 +138,7 @@ def main():
     parser.add_argument("--tech", required=True, help="technology LEF, for the spacing rules")
     parser.add_argument("--layers", required=True, help="layers that must be obstructed, separated by commas")
     parser.add_argument("--free", required=True, help="layers that must hold nothing, separated by commas")
+    parser.add_argument("--antenna", required=True, help="antenna table from handoff_antenna.py")
     parser.add_argument("--lef", required=True, help="abstract to write")
     parser.add_argument("--pins", required=True, help="pin table to write")
     arguments = parser.parse_args()
@@ -152,6 +186,27 @@ def main():
             blocks += [f"     RECT  {number(x0)} {number(y0)} {number(x1)} {number(y1)} ;" for x0, y0, x1, y1 in rects]
             print(f"handoff_lef: {layer}: {len(holes)} pin shapes kept clear by {halo} um, {len(rects)} rectangles")
         new = text[:obstruction.start(1)] + "\n".join(blocks) + "\n" + text[obstruction.end(1):]
+
+        # Give every signal pin its antenna figures, ahead of its ports
+        antenna = read_antenna(Path(arguments.antenna))
+        names = {name for name, _, _, _ in signal}
+        if set(antenna) != names:
+            extra = sorted(set(antenna) ^ names)
+            raise AbstractError(f"{len(extra)} pins are in only one of the abstract and the antenna table, "
+                                f"such as {extra[0]}")
+        for name, _, _, shapes in signal:
+            layer, gate, diff, areas = antenna[name]
+            if {shape_layer for shape_layer, _ in shapes} != {layer}:
+                raise AbstractError(f"pin {name} is on {shapes[0][0]} in the abstract, on {layer} in the database")
+            pin = re.compile(rf"(^  PIN {re.escape(name)}\n    DIRECTION \w+ ;\n    USE SIGNAL ;\n)", re.M)
+            new, count = pin.subn(lambda match: match.group(1) + "\n".join(antenna_lines(layer, gate, diff, areas))
+                                  + "\n", new)
+            if count != 1:
+                raise AbstractError(f"pin {name}: found {count} places for its antenna figures")
+        inputs = [antenna[name] for name, direction, _, _ in signal if direction == "INPUT"]
+        print(f"handoff_lef: antenna figures on {len(signal)} signal pins, gate area up to "
+              f"{number(max(entry[1] for entry in inputs), 4)} um2 on the inputs, metal up to "
+              f"{number(max(area for entry in antenna.values() for _, _, area in entry[3]), 1)} um2 on one layer")
         Path(arguments.lef).write_text(new)
         print(f"handoff_lef: wrote {arguments.lef}")
 

@@ -57,6 +57,20 @@ foreach mterm [$master getMTerms] {
 }
 dict for {key count} $counts { puts "handoff_lef_check: pins $key: $count shapes" }
 
+# Check that the reader took an antenna model for every signal pin
+set modelled 0
+set signal_pins 0
+foreach mterm [$master getMTerms] {
+  if {[$mterm getSigType] ne "SIGNAL"} continue
+  incr signal_pins
+  if {[$mterm hasDefaultAntennaModel]} {
+    incr modelled
+  } else {
+    miss "pin [$mterm getName] has no antenna model"
+  }
+}
+puts "handoff_lef_check: antenna models on $modelled of $signal_pins signal pins"
+
 # Check that obstructions lie on the named layers only, inside the
 # outline and clear of the pins on their own layer
 set expected [split $::env(SMAR_OBS_LAYERS) ,]

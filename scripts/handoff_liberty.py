@@ -33,6 +33,78 @@ def supplies(path, note):
     path.write_text(text)
 
 
+def derate_liberty(source, target, factor, suffix):
+    """Scale the cell_rise and cell_fall tables of a library, the cell delays that a derate multiplies,
+    and give the library a name of its own."""
+    text, names = re.subn(r"^(\s*library\s*\(\s*\"?)([\w.]+)", lambda match: match.group(1) + match.group(2) + suffix,
+                          source.read_text(), count=1, flags=re.M)
+    if names != 1:
+        raise ModelError(f"{source}: no library name")
+    count = 0
+
+    def scale_values(match):
+        nonlocal count
+        count += 1
+        values = re.sub(r"-?\d+(?:\.\d*)?(?:[eE][-+]?\d+)?",
+                        lambda number: f"{float(number.group(0)) * factor:.6g}", match.group(2))
+        return match.group(1) + values + match.group(3)
+
+    text = re.sub(r"(\bcell_(?:rise|fall)\s*\([^)]*\)\s*\{[^{}]*?\bvalues\s*\()([^)]*)(\))", scale_values, text)
+    tables = len(re.findall(r"\bcell_(?:rise|fall)\s*\(", text))
+    if count == 0 or count != tables:
+        raise ModelError(f"{source}: scaled {count} of {tables} cell delay tables")
+    if re.search(r"\b(?:intrinsic_rise|intrinsic_fall|rise_propagation|fall_propagation)\b", text):
+        raise ModelError(f"{source}: has delays outside cell_rise and cell_fall tables")
+    target.write_text(text)
+    return count
+
+
+def derate_spef(source, target, factor):
+    """Scale every resistance of a SPEF file through its resistance unit."""
+    count = 0
+    with open(source) as reader, open(target, "w") as writer:
+        for line in reader:
+            match = re.match(r"\*R_UNIT\s+([\d.eE+-]+)\s+(\w+)\s*$", line)
+            if match:
+                line = f"*R_UNIT {float(match.group(1)) * factor:.6g} {match.group(2)}\n"
+                count += 1
+            writer.write(line)
+            if line.startswith("*NAME_MAP") or line.startswith("*D_NET"):
+                break
+        for line in reader:
+            writer.write(line)
+    if count != 1:
+        raise ModelError(f"{source}: found {count} resistance units in the header")
+
+
+def mend_bounds(path, bounds):
+    """Set the setup arcs of inputs bounded by set_max_delay -ignore_clock_latency to the whole path."""
+    text = path.read_text()
+    lines = [line.split() for line in bounds.read_text().splitlines() if line.strip()]
+    for port, clock, transition, edge, value in lines:
+        if transition not in ("^", "v") or edge not in ("rise", "fall"):
+            raise ModelError(f"{bounds}: unread line for {port}")
+        kind = "setup_rising" if transition == "^" else "setup_falling"
+        pin = re.search(rf'\n([ ]*)pin\("{re.escape(port)}"\) \{{\n(.*?)\n\1\}}', text, re.S)
+        if not pin:
+            raise ModelError(f"{path}: no pin {port}")
+        body = pin.group(2)
+        for match in re.finditer(r"([ ]*)timing\(\) \{\n(.*?)\n\1\}", body, re.S):
+            arc = match.group(2)
+            if f'related_pin : "{clock}";' in arc and f"timing_type : {kind};" in arc:
+                break
+        else:
+            raise ModelError(f"{path}: pin {port} has no {kind} arc to {clock}")
+        table = re.compile(rf'({edge}_constraint\(scalar\) \{{\s*values\(")([-\d.]+)("\);)')
+        mended, count = table.subn(lambda found: found.group(1) + f"{float(value):.5f}" + found.group(3), arc)
+        if count != 1:
+            raise ModelError(f"{path}: pin {port} has {count} {edge}_constraint tables in its {kind} arc to {clock}")
+        body = body[:match.start(2)] + mended + body[match.end(2):]
+        text = text[:pin.start(2)] + body + text[pin.end(2):]
+    path.write_text(text)
+    return len(lines)
+
+
 def timing_tables(path, pin, timing, found):
     """Add the largest value of each table of one timing group. Clock tree
     latencies have no related pin."""
@@ -88,12 +160,30 @@ def main():
     mend = commands.add_parser("supplies")
     mend.add_argument("--note", required=True, help="text for the library's comment")
     mend.add_argument("model", type=Path)
+    derate = commands.add_parser("derate", help="scale cell delays of a library, or resistances of a SPEF file")
+    derate.add_argument("--factor", type=float, required=True)
+    derate.add_argument("--suffix", required=True, help="added to each library's name")
+    derate.add_argument("--liberty", nargs=2, type=Path, action="append", default=[], metavar=("SOURCE", "TARGET"))
+    derate.add_argument("--spef", nargs=2, type=Path, action="append", default=[], metavar=("SOURCE", "TARGET"))
+    bounds = commands.add_parser("bounds", help="mend the setup arcs of inputs that a bound with no clock latency holds")
+    bounds.add_argument("--bounds", required=True, type=Path, help="port, clock, clock edge, input edge, value in ns")
+    bounds.add_argument("model", type=Path)
     check = commands.add_parser("compare")
     check.add_argument("--slow", type=Path, required=True)
     check.add_argument("--fast", type=Path, required=True)
     arguments = parser.parse_args()
     try:
-        if arguments.command == "supplies":
+        if arguments.command == "derate":
+            for source, target in arguments.liberty:
+                tables = derate_liberty(source, target, arguments.factor, arguments.suffix)
+                print(f"handoff_liberty: {target.name}: {tables} cell delay tables times {arguments.factor}")
+            for source, target in arguments.spef:
+                derate_spef(source, target, arguments.factor)
+                print(f"handoff_liberty: {target.name}: resistances times {arguments.factor}")
+        elif arguments.command == "bounds":
+            count = mend_bounds(arguments.model, arguments.bounds)
+            print(f"handoff_liberty: {arguments.model.name}: {count} setup tables of bounded inputs hold the whole path")
+        elif arguments.command == "supplies":
             supplies(arguments.model, arguments.note)
             print(f"handoff_liberty: {arguments.model.name}: VDD and VSS written as supply pins")
         else:

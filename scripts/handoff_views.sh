@@ -18,8 +18,10 @@ for view in sdc lib; do
   grep '^handoff_view: wrote' "$log" | sed "s|^handoff_view: |handoff_views: |"
 done
 
-# Give the model its supply pins and a note of its source
+# Give the model its supply pins, a note of its source and the whole path
+# in the setup arcs of bounded inputs
 ${PYTHON_EXE:-python3} scripts/handoff_liberty.py supplies \
-  --note "Samarinda-MAR, mode $mode, corner $corner, from $SMAR_ODB and $SMAR_PARASITICS/$corner.spef" \
+  --note "Samarinda-MAR, mode $mode, corner $corner, from $SMAR_ODB and $SMAR_PARASITICS/$corner.spef, derates built in" \
   "$SMAR_HANDOFF/$name.lib"
+${PYTHON_EXE:-python3} scripts/handoff_liberty.py bounds --bounds "$SMAR_WORK/${name}_bounded.txt" "$SMAR_HANDOFF/$name.lib"
 echo "handoff_views: $name done in $(( $(date +%s) - started )) s"
