@@ -4,6 +4,7 @@
 # naming a database with stitched chains. Walks each chain from scan_in[i]
 # to scan_out[i] through buffers, lockup latches and the output gate, and
 # exits non-zero on any miss. The limits are the specification's (section Test).
+# SMAR_SPARE_TABLE names the spare table of a layout with spare cells.
 set chain_count 8
 set balance_limit 2.0
 set misses 0
@@ -19,6 +20,33 @@ if {![info exists ::env(SMAR_ODB)] || ![file exists $::env(SMAR_ODB)]} {
 read_db $::env(SMAR_ODB)
 set block [ord::get_db_block]
 puts "check_chains: $::env(SMAR_ODB)"
+
+# Count the flip-flops of the spare table, if one is given
+set spare_table ""
+set spare_flops {}
+if {[info exists ::env(SMAR_SPARE_TABLE)] && $::env(SMAR_SPARE_TABLE) ne ""} {
+  set spare_table $::env(SMAR_SPARE_TABLE)
+  if {[catch {open $spare_table} table]} {
+    puts "check_chains: cannot read the spare table $spare_table"
+    exit 1
+  }
+  set lines [split [string trim [read $table]] \n]
+  close $table
+  if {[lindex $lines 0] ne "name,cell,x_um,y_um,cluster"} {
+    puts "check_chains: $spare_table: unexpected header '[lindex $lines 0]'"
+    exit 1
+  }
+  foreach line [lrange $lines 1 end] {
+    lassign [split $line ,] name master x y cluster
+    if {[llength [split $line ,]] != 5 || ![string match spare_* $name] || ![string is double -strict $x]
+        || ![string is double -strict $y]} {
+      puts "check_chains: $spare_table: unparsed line '$line'"
+      exit 1
+    }
+    if {[string match sg13g2_*df* $master]} { lappend spare_flops $name }
+  }
+  puts "check_chains: spare table $spare_table, [llength $spare_flops] spare flip-flops"
+}
 
 # Return a net's driving pin, or nothing for a port or an undriven net
 proc driver {net} {
@@ -219,14 +247,36 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   incr lockups $chain_lockups
 }
 
-# Check every flip-flop outside the TAP in a chain
+# Check every flip-flop outside the TAP in a chain. A spare flip-flop has
+# its clock, data and scan inputs tied, so it is in no chain and is skipped,
+# but the spare table must account for every one.
 set total 0
+set skipped 0
+set spare_cells 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
+  if {[string match spare_* [$inst getName]]} { incr spare_cells }
   if {[string match u_tap.* [$inst getName]] || ![string match sg13g2_*df* $master]} continue
+  if {[string match spare_* [$inst getName]]} {
+    incr skipped
+    if {[dict exists $visited [$inst getName]]} { miss "spare [$inst getName] is in chain [dict get $visited [$inst getName]]" }
+    if {$spare_table ne "" && [$inst getName] ni $spare_flops} { miss "spare [$inst getName] is not in the spare table" }
+    continue
+  }
   if {$master ne "sg13g2_sdfrbpq_1"} { miss "[$inst getName] ($master) outside the TAP is not a scan flip-flop" }
   incr total
   if {![dict exists $visited [$inst getName]]} { miss "[$inst getName] is in no chain" }
+}
+set expected [llength $spare_flops]
+if {$spare_table eq "" && $spare_cells > 0} {
+  miss "$spare_cells spare cells, but no spare table is given"
+}
+if {$skipped != $expected} {
+  miss "skipped $skipped spare flip-flops, but the spare table lists $expected"
+} elseif {$spare_table eq ""} {
+  puts "  ok    skipped $skipped spare flip-flops, with no spare table given"
+} else {
+  puts "  ok    skipped $skipped spare flip-flops, $expected in the spare table"
 }
 
 # Check the balance
@@ -238,5 +288,6 @@ if {$shortest == 0 || 100.0 * ($longest - $shortest) / $shortest > $balance_limi
   puts [format "  ok    chains from %d to %d flip-flops, %.2f%% apart" $shortest $longest \
     [expr {100.0 * ($longest - $shortest) / $shortest}]]
 }
-puts "check_chains: $total scan flip-flops, [dict size $visited] in chains, $lockups lockup latches, $misses misses"
+puts "check_chains: $total scan flip-flops, [dict size $visited] in chains, $lockups lockup latches,\
+  $skipped spare flip-flops skipped, $misses misses"
 if {$misses > 0} { exit 1 }

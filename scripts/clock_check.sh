@@ -5,7 +5,8 @@
 # The database defaults to the final layout. Without a SPEF, a routed
 # database is extracted once for all sessions. SMAR_MODES, SMAR_CORNERS,
 # SMAR_JOBS (parallel sessions, 3 at most) and SMAR_WORK (log folder) narrow
-# or move the run.
+# or move the run. SMAR_SPARE_TABLE names the spare table of a layout with
+# spare cells.
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 odb=${1:-${SMAR_ODB:-$root/build/flow/results/ihp-sg13g2/smar/eco/6_final.odb}}
@@ -25,6 +26,11 @@ if [ -n "$spef" ] && [ ! -f "$spef" ]; then
   echo "clock_check: ERROR no SPEF $spef"
   exit 1
 fi
+if [ -n "${SMAR_SPARE_TABLE:-}" ] && [ ! -f "$SMAR_SPARE_TABLE" ]; then
+  echo "clock_check: ERROR no spare table $SMAR_SPARE_TABLE"
+  exit 1
+fi
+echo "clock_check: spare table ${SMAR_SPARE_TABLE:-none}"
 if [ "$jobs" -gt 3 ]; then
   jobs=3
 fi
@@ -64,7 +70,7 @@ run_session() {
     timeout 1500 openroad -no_init -exit -threads 1 "$root/scripts/clock_check.tcl" >"$log" 2>&1
   local status=$?
   echo $status >"$work/${mode}_$corner.rc"
-  grep -E '^clock_check: (clk|MISS|ERROR|FAIL|PASS)' "$log" | sed "s/^clock_check: /clock_check: $mode $corner: /"
+  grep -E '^clock_check: (clk|spares|MISS|ERROR|FAIL|PASS)' "$log" | sed "s/^clock_check: /clock_check: $mode $corner: /"
   [ $status -eq 0 ] || echo "clock_check: $mode $corner: exit $status, see $log"
 }
 export -f run_session

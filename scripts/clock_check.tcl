@@ -5,6 +5,7 @@
 # database is SMAR_ODB and the parasitics SMAR_SPEF. Without a SPEF, a
 # routed database is extracted and a placed one estimated. With
 # SMAR_MODE=extract the script only writes the extracted SPEF to SMAR_SPEF.
+# SMAR_SPARE_TABLE names the spare table of a layout with spare cells.
 # Exits non-zero on any miss and on anything it could not measure.
 set root [file normalize [file join [file dirname [info script]] ..]]
 
@@ -93,6 +94,32 @@ switch $corner {
 }
 puts "clock_check: mode $mode, corner $corner, database $odb"
 
+# Count the flip-flops of the spare table, if one is given
+set spare_table [setting SMAR_SPARE_TABLE ""]
+set spare_flops {}
+if {$spare_table ne ""} {
+  if {[catch {open $spare_table} table]} {
+    puts "clock_check: ERROR cannot read the spare table $spare_table"
+    exit 1
+  }
+  set lines [split [string trim [read $table]] \n]
+  close $table
+  if {[lindex $lines 0] ne "name,cell,x_um,y_um,cluster"} {
+    puts "clock_check: ERROR $spare_table: unexpected header '[lindex $lines 0]'"
+    exit 1
+  }
+  foreach line [lrange $lines 1 end] {
+    lassign [split $line ,] name master x y cluster
+    if {[llength [split $line ,]] != 5 || ![string match spare_* $name] || ![string is double -strict $x]
+        || ![string is double -strict $y]} {
+      puts "clock_check: ERROR $spare_table: unparsed line '$line'"
+      exit 1
+    }
+    if {[string match sg13g2_*df* $master]} { lappend spare_flops $name }
+  }
+  puts "clock_check: spare table $spare_table, [llength $spare_flops] spare flip-flops"
+}
+
 # List the macros before loading, so that their views are read first
 set scratch [odb::dbDatabase_create]
 odb::read_db $scratch $odb
@@ -159,9 +186,31 @@ foreach clock [all_clocks] {
 worst_slack -max
 worst_slack -min
 
-# Collect the sinks: register clock pins and every macro clock pin
+# Collect the sinks: register clock pins and every macro clock pin. A spare
+# flip-flop has its clock, data and scan inputs tied, so it has no clock and
+# is skipped, but the spare table must account for every one.
 set sinks {}
-foreach pin [all_registers -clock_pins] { dict set sinks [get_full_name $pin] $pin }
+set spares {}
+foreach pin [all_registers -clock_pins] {
+  if {[string match spare_* [get_full_name [$pin instance]]]} {
+    dict set spares [get_full_name [$pin instance]] $pin
+  } else {
+    dict set sinks [get_full_name $pin] $pin
+  }
+}
+set spare_cells [llength [lsearch -all [lmap inst [$block getInsts] { $inst getName }] spare_*]]
+if {$spare_table eq "" && $spare_cells > 0} {
+  miss "$spare_cells spare cells, but no spare table is given"
+}
+dict for {name pin} $spares {
+  if {$spare_table ne "" && $name ni $spare_flops} { miss "spare $name is not in the spare table" }
+  set clocks [lmap clock [get_property $pin clocks] { get_name $clock }]
+  if {[llength $clocks]} { miss "spare $name is clocked by $clocks" }
+}
+if {[dict size $spares] != [llength $spare_flops]} {
+  miss "skipped [dict size $spares] spare flip-flops, but the spare table lists [llength $spare_flops]"
+}
+puts "clock_check: spares: skipped [dict size $spares] spare flip-flops, the spare table lists [llength $spare_flops]"
 set macro_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue

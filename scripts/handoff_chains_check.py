@@ -57,12 +57,14 @@ def main():
     parser.add_argument("--handoff", required=True, help="hand-off chain file")
     parser.add_argument("--netlist", required=True, help="hand-off netlist")
     parser.add_argument("--chains", required=True, help="chain file that scan_shift.py reads beside the flow's netlist")
+    parser.add_argument("--spares", help="spare cell table, whose flip-flops stand in no chain")
     arguments = parser.parse_args()
     print(f"handoff_chains_check: {arguments.handoff} against {arguments.chains}")
     try:
         instances = scan_shift.read_netlist(Path(arguments.netlist))
         handoff = read_handoff(Path(arguments.handoff), instances)
-        simulated = scan_shift.read_chains(Path(arguments.chains), instances)
+        spares = scan_shift.read_spare_table(arguments.spares)
+        simulated = scan_shift.read_chains(Path(arguments.chains), instances, spares)
         latches = sum(1 for cell in instances.values() if cell == CELLS["latch"])
         listed = sum(1 for members in handoff for row in members if row["kind"] == "latch")
         if listed != latches:

@@ -79,7 +79,9 @@ def main():
                                          .glob("*.lef"))]], None, None, "signal pins|PASS"),
         ("chain order against the scan shift simulation",
          [python, str(SCRIPTS / "handoff_chains_check.py"), "--handoff", str(handoff / "smar_scan_chains.csv"),
-          "--netlist", str(handoff / "smar.v"), "--chains", str(arguments.chains)], None, None, "chain \\d"),
+          "--netlist", str(handoff / "smar.v"), "--chains", str(arguments.chains),
+          *(["--spares", str(handoff / "smar_spares.csv")] if (handoff / "smar_spares.csv").exists() else [])],
+         None, None, "chain \\d"),
     ]
     for mode in modes:
         for corner in (SLOW, FAST):

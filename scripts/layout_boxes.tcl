@@ -15,7 +15,13 @@ set count 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isFiller]} { continue }
-  set kind [expr {[$master isBlock] ? "macro" : "cell"}]
+  if {[$master isBlock]} {
+    set kind macro
+  } elseif {[string match spare_* [$inst getName]]} {
+    set kind spare
+  } else {
+    set kind cell
+  }
   set box [$inst getBBox]
   puts $out [format "%s %.3f %.3f %.3f %.3f" $kind [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
     [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]

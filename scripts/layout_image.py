@@ -11,11 +11,12 @@ parser.add_argument("png_file")
 parser.add_argument("--width", type=int, default=1600)
 args = parser.parse_args()
 
-# Draw each instance as a box, macros and cells on layers of their own
+# Draw each instance as a box, macros, cells and spare cells on layers of their own
 picture = db.Layout()
 picture.dbu = 0.001
 canvas = picture.create_cell("picture")
-layers = {"die": picture.layer(1, 0), "macro": picture.layer(2, 0), "cell": picture.layer(3, 0)}
+layers = {"die": picture.layer(1, 0), "macro": picture.layer(2, 0), "cell": picture.layer(3, 0),
+          "spare": picture.layer(4, 0)}
 count = 0
 with open(args.boxes) as boxes:
     for line in boxes:
@@ -32,7 +33,9 @@ view = lay.LayoutView()
 index = view.create_layout(True)
 view.cellview(index).layout().assign(picture)
 view.cellview(index).cell = view.cellview(index).layout().top_cell()
-for number, fill, frame in ((1, 0x202020, 0xa0a0a0), (2, 0x3060c0, 0x80a0ff), (3, 0xe0a040, 0xe0a040)):
+# Spare cells come last in the list, so that they are drawn on top
+palette = ((1, 0x202020, 0xa0a0a0), (2, 0x3060c0, 0x80a0ff), (3, 0xe0a040, 0xe0a040), (4, 0x40ff60, 0x40ff60))
+for number, fill, frame in palette:
     props = lay.LayerPropertiesNode()
     props.source = f"{number}/0"
     props.fill_color = fill

@@ -82,7 +82,51 @@ def write_delayed_netlist(netlist, instances, directory):
     return copy, flops
 
 
-def read_chains(path, instances):
+def read_spare_table(path):
+    """Return the flip-flops of the spare table, or none when no table is given."""
+    if not path:
+        return set()
+    table = Path(path)
+    if not table.is_file():
+        raise CheckError(f"no spare table {table}")
+    lines = table.read_text().splitlines()
+    if not lines or lines[0] != "name,cell,x_um,y_um,cluster":
+        raise CheckError(f"{table}: unexpected header '{lines[0] if lines else ''}'")
+    flops = set()
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split(",")
+        if len(fields) != 5 or not fields[0].startswith("spare_") or not all(
+                re.fullmatch(r"-?\d+(\.\d+)?", value) for value in fields[2:4]):
+            raise CheckError(f"{table}:{number}: unparsed line '{line}'")
+        if re.match(r"sg13g2_\w*df", fields[1]):
+            flops.add(fields[0])
+    return flops
+
+
+def skip_spares(instances, chains, spare_table, spare_flops):
+    """Count the spare flip-flops left out of the chains and check them against the spare table."""
+    # A spare flip-flop has its clock, data and scan inputs tied, so it is in
+    # no chain. Each one must stand in the spare table, and none in a chain.
+    spares = sorted(name for name in instances if name.startswith("spare_"))
+    skipped = sorted(name for name in spares if re.match(r"sg13g2_\w*df", instances[name]))
+    print(f"scan_shift: skipped {len(skipped)} spare flip-flops, the spare table lists {len(spare_flops)}")
+    problems = []
+    if spares and not spare_table:
+        problems.append(f"{len(spares)} spare cells, but no spare table is given")
+    listed = {name for members in chains for name, _ in members}
+    chained = sorted(set(skipped) & listed)
+    if chained:
+        problems.append(f"spare flip-flops in the chain file: {', '.join(chained[:5])}")
+    unlisted = sorted(set(skipped) - spare_flops)
+    if unlisted:
+        problems.append(f"spare flip-flops not in the spare table: {', '.join(unlisted[:5])}")
+    if len(skipped) != len(spare_flops):
+        problems.append(f"skipped {len(skipped)} spare flip-flops, but the spare table lists {len(spare_flops)}")
+    if problems:
+        raise CheckError("; ".join(problems))
+
+
+def read_chains(path, instances, spares=frozenset()):
     """Return a list of chains, each a list of (instance, clock), checked against the netlist."""
     if not path.is_file():
         raise CheckError(f"no chain file {path}")
@@ -111,7 +155,8 @@ def read_chains(path, instances):
     repeated = sorted({name for name in listed if listed.count(name) > 1}) if len(set(listed)) != len(listed) else []
     if repeated:
         raise CheckError(f"{path}: listed more than once: {', '.join(repeated[:5])}")
-    unlisted = sorted(set(name for name, cell in instances.items() if cell == "sg13g2_sdfrbpq_1") - set(listed))
+    unlisted = sorted(set(name for name, cell in instances.items() if cell == "sg13g2_sdfrbpq_1")
+                      - set(listed) - spares)
     if unlisted:
         raise CheckError(f"{path}: {len(unlisted)} scan flip-flops of the netlist are in no chain, "
                          f"such as {', '.join(unlisted[:5])}")
@@ -186,6 +231,8 @@ def main():
     parser = argparse.ArgumentParser(description="Shift a pattern through every scan chain of a netlist.")
     parser.add_argument("--netlist", default=os.environ.get("SMAR_NETLIST", str(FINAL_NETLIST)))
     parser.add_argument("--chains", default=os.environ.get("SMAR_CHAINS"))
+    parser.add_argument("--spares", default=os.environ.get("SMAR_SPARE_TABLE"),
+                        help="spare table of a layout with spare cells")
     parser.add_argument("--work", default=os.environ.get("SMAR_SIM_DIR", str(ROOT / "build/sim/scan_shift")))
     parser.add_argument("--timeout", type=int, default=int(os.environ.get("SMAR_SIM_TIMEOUT", "1500")))
     arguments = parser.parse_args()
@@ -194,6 +241,7 @@ def main():
     directory = Path(arguments.work).resolve()
     print(f"scan_shift: netlist {netlist}")
     print(f"scan_shift: chains {chain_file}")
+    print(f"scan_shift: spare table {arguments.spares or 'none'}")
 
     try:
         # Prepare the work folder
@@ -202,9 +250,13 @@ def main():
         directory.mkdir(parents=True)
         models = kit_models()
 
-        # Read the netlist and the chain order
+        # Read the netlist, the spare table and the chain order
         instances = read_netlist(netlist)
-        chains = read_chains(chain_file, instances)
+        spare_flops = read_spare_table(arguments.spares)
+        spares = {name for name, cell in instances.items()
+                  if name.startswith("spare_") and re.match(r"sg13g2_\w*df", cell)}
+        chains = read_chains(chain_file, instances, spares)
+        skip_spares(instances, chains, arguments.spares, spare_flops)
         lockups = sum(1 for cell in instances.values() if cell == "sg13g2_dllrq_1")
         changes = sum(1 for members in chains for before, after in zip(members, members[1:]) if before[1] != after[1])
         print(f"scan_shift: {len(instances)} cells, {lockups} lockup latches in the netlist, "
