@@ -10,7 +10,7 @@ PLACED = $(RESULTS)/3_place.odb
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
 
-.PHONY: synth floorplan place cts grt route final eco handoff signoff early check picture final-picture timing ci clean-flow
+.PHONY: synth floorplan place cts grt route final eco mc_off-src mc_off handoff handoff-bad-inputs signoff signoff-1.0 early check picture final-picture timing ci clean-flow
 
 # Flow stages. Each first drops the earliest result whose inputs changed,
 # and the flow then runs every stage from there on.
@@ -31,6 +31,7 @@ $(PLACED): place
 # command's extraction until slack and electrical checks pass there
 ECO = $(FLOW_WORK)/results/ihp-sg13g2/smar/eco
 ECO_STATUS = $(ECO)/eco_rounds.status
+MC_OFF = $(FLOW_WORK)/results/ihp-sg13g2/smar/mc_off
 
 eco: final
 	$(STALE)
@@ -41,14 +42,20 @@ eco: final
 	  grep -q '^met' $(ECO_STATUS); \
 	fi
 
-# Hand-off views, all from the ECO's final layout and the sign-off run that
-# judged it: GDS, abstract, netlists, that run's parasitics, the constraints
-# and a timing model of each mode at the slow and fast corners, the pin
-# table, the chain order and the TAP table. Every view is read back with the
-# tool that consumes it. The target builds no layout: run make signoff first,
-# or name another layout and sign-off run with ECO= and SIGNOFF_OUT=.
+# Hand-off views, all from the final layout of release 1.1 and the sign-off
+# run that judged it: GDS, abstract with antenna figures, netlists, that
+# run's parasitics, the constraints and a timing model of each mode at the
+# slow and fast corners, the pin table, the chain order, the TAP table and
+# the spare cell table. Every view is read back with the tool that consumes
+# it, and a trial top routes and times the abstract and the models. The
+# target builds no layout: run make signoff first, or name another layout
+# and sign-off run with LAYOUT= and SIGNOFF_OUT= (release 1.0: LAYOUT=$(ECO)
+# SIGNOFF_OUT=build/signoff/smar HANDOFF_SPARES=).
 HANDOFF = build/handoff
-SIGNOFF_OUT = build/signoff/smar
+LAYOUT = $(MC_OFF)
+SIGNOFF_OUT = build/signoff/smar-mc_off
+HANDOFF_SPARES = $(LAYOUT)/spares.csv
+TRIAL_JOBS = 4
 HANDOFF_VERDICTS = PASS
 HANDOFF_JOBS = 2
 HANDOFF_DIE = 2268.0,1417.5
@@ -60,34 +67,101 @@ handoff:
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/work
 	date +%s > $(HANDOFF)/work/started
-	$(PYTHON_EXE) scripts/handoff_inputs.py --eco $(ECO) --signoff $(SIGNOFF_OUT) \
+	$(PYTHON_EXE) scripts/handoff_inputs.py --eco $(LAYOUT) --signoff $(SIGNOFF_OUT) \
 	  --verdicts "$(HANDOFF_VERDICTS)" --record $(HANDOFF)/work/source.json
-	cp $(ECO)/6_final.gds $(HANDOFF)/smar.gds
+	cp $(LAYOUT)/6_final.gds $(HANDOFF)/smar.gds
 	cp $(SIGNOFF_OUT)/layout/final.v $(HANDOFF)/smar.v
 	cp $(SIGNOFF_OUT)/layout/final.pg.v $(HANDOFF)/smar_pg.v
 	for corner in $(SPEF_CORNERS); do \
 	  cp $(SIGNOFF_OUT)/parasitics/$$corner.spef $(HANDOFF)/smar_$$corner.spef || exit 1; \
 	done
-	SMAR_VIEW=lef SMAR_ODB=$(ECO)/6_final.odb SMAR_HANDOFF=$(HANDOFF) SMAR_LEF=$(HANDOFF)/work/raw.lef \
+	SMAR_VIEW=lef SMAR_ODB=$(LAYOUT)/6_final.odb SMAR_HANDOFF=$(HANDOFF) SMAR_LEF=$(HANDOFF)/work/raw.lef \
 	  openroad -no_init -no_splash -threads 1 -exit scripts/handoff_view.tcl
+	openroad -python -no_init -no_splash scripts/handoff_antenna.py --odb $(LAYOUT)/6_final.odb \
+	  --out $(HANDOFF)/work/antenna.csv
 	$(PYTHON_EXE) scripts/handoff_lef.py --raw $(HANDOFF)/work/raw.lef --tech $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
 	  --layers Metal1,Metal2,Metal3,Metal4,Metal5,TopMetal1 --free TopMetal2 \
-	  --lef $(HANDOFF)/smar.lef --pins $(HANDOFF)/smar_pins.csv
+	  --antenna $(HANDOFF)/work/antenna.csv --lef $(HANDOFF)/smar.lef --pins $(HANDOFF)/smar_pins.csv
 	for mode in $(MODES); do for corner in $(HANDOFF_CORNERS); do echo $$mode $$corner; done; done | \
-	  SMAR_ODB=$(ECO)/6_final.odb SMAR_HANDOFF=$(HANDOFF) SMAR_WORK=$(HANDOFF)/work \
+	  SMAR_ODB=$(LAYOUT)/6_final.odb SMAR_HANDOFF=$(HANDOFF) SMAR_WORK=$(HANDOFF)/work \
 	  SMAR_PARASITICS=$(SIGNOFF_OUT)/parasitics PYTHON_EXE=$(PYTHON_EXE) \
 	  xargs -n 2 -P $(HANDOFF_JOBS) sh scripts/handoff_views.sh
-	SMAR_ODB=$(ECO)/6_final.odb SMAR_CHAIN_FILE=$(HANDOFF)/smar_scan_chains.csv \
+	SMAR_ODB=$(LAYOUT)/6_final.odb SMAR_CHAIN_FILE=$(HANDOFF)/smar_scan_chains.csv \
 	  openroad -no_init -no_splash -threads 1 -exit scripts/handoff_chains.tcl
 	$(PYTHON_EXE) scripts/handoff_tap.py --netlist $(HANDOFF)/smar.v --out $(HANDOFF)/smar_tap.txt
+	test -z "$(HANDOFF_SPARES)" || cp $(HANDOFF_SPARES) $(HANDOFF)/smar_spares.csv
 	$(PYTHON_EXE) scripts/handoff_readback.py --handoff $(HANDOFF) --signoff $(SIGNOFF_OUT) \
-	  --chains $(ECO)/scan_chains.txt --modes "$(MODES)" --die $(HANDOFF_DIE) --jobs $(HANDOFF_JOBS)
+	  --chains $(LAYOUT)/scan_chains.txt --modes "$(MODES)" --die $(HANDOFF_DIE) --jobs $(HANDOFF_JOBS)
+	$(PYTHON_EXE) scripts/trial_top.py --handoff $(HANDOFF) --work $(HANDOFF)/work/trial --modes "$(MODES)" \
+	  --jobs $(TRIAL_JOBS)
 	$(PYTHON_EXE) scripts/handoff_manifest.py --handoff $(HANDOFF) --source $(HANDOFF)/work/source.json \
 	  --seconds $$(( $$(date +%s) - $$(cat $(HANDOFF)/work/started) ))
 
-# Sign-off: the flow to GDS, the sign-off command, and the project's own
-# checks of what the command does not measure. Every step runs, and the
-# target fails if any of them failed.
+# Each read-back of the hand-off fails on a damaged view
+handoff-bad-inputs:
+	bash scripts/handoff_bad_inputs.sh $(HANDOFF) $(LAYOUT) $(SIGNOFF_OUT)
+
+# Release 1.1 sources: the 1.0 RTL, model, bench and design.json with the
+# patches of eco/ applied, in a copy
+MC_OFF_SRC = build/mc_off/src
+
+mc_off-src:
+	sh eco/sources.sh $(MC_OFF_SRC)
+
+# Functional ECO of release 1.1 on the routed 1.0 layout: the patched RTL
+# synthesised as in the flow, the changed registers' cones, the two new
+# flip-flops in the chains and on clock leaves, the spare cells, and repair
+# rounds judged on the sign-off command's extraction
+mc_off: eco mc_off-src
+	eco/mc_off.sh $(ECO) $(MC_OFF) $(ORFS) FLOW_VARIANT=mc_off
+
+# Sign-off of release 1.1: the 1.0 flow and timing ECO, the MC_OFF ECO, and
+# then the sign-off command beside the project's own checks on the 1.1
+# layout, in two lanes. Every step runs, and the target fails if any of
+# them failed. The 1.0 GDS is compared with release 1.0's, dates aside.
+RELEASE_1_0_GDS = 9803ab8983fa668dc723e6d6a807dc74
+MC_OFF_FINAL = $(MC_OFF)/6_final.odb
+SPARE_TABLE = $(MC_OFF)/spares.csv
+LANES = build/signoff/lanes
+CHECKS_LANE_A = \
+	"SMAR_ODB=$(PLACED) openroad -no_init -exit scripts/check_floorplan.tcl" \
+	"SMAR_AFTER_PLACEMENT=1 SMAR_ODB=$(MC_OFF_FINAL) openroad -no_init -exit scripts/check_floorplan.tcl" \
+	"SMAR_SPARE_TABLE=$(SPARE_TABLE) SMAR_ODB=$(MC_OFF_FINAL) openroad -no_init -exit scripts/check_chains.tcl" \
+	"python3 scripts/scan_shift.py --netlist $(MC_OFF)/6_final.v --spares $(SPARE_TABLE) --work build/sim/mc_off/scan_shift" \
+	"python3 scripts/four_state.py --netlist $(MC_OFF)/6_final.v --work build/sim/mc_off/four_state" \
+	"SMAR_SPARE_TABLE=$(SPARE_TABLE) SMAR_WORK=build/clock/mc_off scripts/clock_check.sh $(MC_OFF_FINAL)"
+CHECKS_LANE_B = \
+	"python3 scripts/gds_digest.py $(ECO)/6_final.gds --expect $(RELEASE_1_0_GDS)" \
+	"SMAR_NETLIST=$(MC_OFF)/6_final.v SMAR_IR_DIR=build/ir/mc_off scripts/power_sim.sh && SMAR_ODB=$(MC_OFF_FINAL) SMAR_SPEF=$(MC_OFF)/6_final.spef SMAR_IR_DIR=build/ir/mc_off SMAR_TOML=signoff/smar_mc_off.toml openroad -no_init -no_splash -exit scripts/ir_drop.tcl" \
+	"SMAR_RTL=$(MC_OFF_SRC)/rtl SMAR_WORK=build/sim/mc_off/bist_fault tests/cases/bist_fault.sh rtl" \
+	"SMAR_WORK=build/sim/mc_off/bist_fault tests/cases/bist_fault.sh netlist $(MC_OFF)/6_final.v" \
+	"tests/cases/spare_skip_cases.sh $(MC_OFF)" \
+	"tests/cases/mutant_proofs.sh"
+
+signoff: final
+	@failed=""; \
+	$(MAKE) --no-print-directory mc_off || failed="$$failed mc_off"; \
+	test -f $(MC_OFF_FINAL) || { echo "signoff: FAIL:$$failed, no 1.1 layout"; exit 1; }; \
+	rm -rf $(LANES); mkdir -p $(LANES); touch $(LANES)/failed; \
+	( signoff run -j 8 signoff/smar_mc_off.toml > $(LANES)/command.log 2>&1 || echo "signoff" >> $(LANES)/failed ) & \
+	( for step in $(CHECKS_LANE_B); do \
+	    echo "signoff: $$step"; \
+	    sh -c "$$step" || echo "[$$step]" >> $(LANES)/failed; \
+	  done > $(LANES)/lane_b.log 2>&1 ) & \
+	for step in $(CHECKS_LANE_A); do \
+	  echo "signoff: $$step"; \
+	  sh -c "$$step" || echo "[$$step]" >> $(LANES)/failed; \
+	done; \
+	wait; \
+	cat $(LANES)/lane_b.log; \
+	tail -n 80 $(LANES)/command.log; \
+	failed="$$failed $$(tr '\n' ' ' < $(LANES)/failed)"; \
+	if [ -n "$$(echo $$failed)" ]; then echo "signoff: FAIL: $$failed"; exit 1; fi; \
+	echo "signoff: the command and every own check passed"
+
+# Sign-off of release 1.0 on the rebuilt 1.0 layout: the flow to GDS, the
+# sign-off command, and the project's own checks of what the command does
+# not measure. Every step runs, and the target fails if any of them failed.
 FINAL = $(ECO)/6_final.odb
 OWN_CHECKS = \
 	"SMAR_ODB=$(PLACED) openroad -no_init -exit scripts/check_floorplan.tcl" \
@@ -100,17 +174,17 @@ OWN_CHECKS = \
 	"tests/cases/bist_fault.sh rtl" \
 	"tests/cases/bist_fault.sh netlist $(ECO)/6_final.v"
 
-signoff: final
+signoff-1.0: final
 	@failed=""; \
 	$(MAKE) --no-print-directory eco || failed="$$failed eco"; \
-	test -f $(FINAL) || { echo "signoff: FAIL: no ECO layout"; exit 1; }; \
+	test -f $(FINAL) || { echo "signoff-1.0: FAIL: no ECO layout"; exit 1; }; \
 	signoff run -j 8 signoff/smar.toml || failed="$$failed signoff"; \
 	for step in $(OWN_CHECKS); do \
-	  echo "signoff: $$step"; \
+	  echo "signoff-1.0: $$step"; \
 	  sh -c "$$step" || failed="$$failed [$$step]"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed"; exit 1; fi; \
-	echo "signoff: the command and every own check passed"
+	if [ -n "$$failed" ]; then echo "signoff-1.0: FAIL:$$failed"; exit 1; fi; \
+	echo "signoff-1.0: the command and every own check passed"
 
 # Constraints in every mode and corner, on the placed database
 early: $(PLACED)
@@ -136,6 +210,8 @@ final-picture:
 # with its constraint and floorplan checks
 ci:
 	signoff run -j 8 signoff/smar.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci
+	$(MAKE) --no-print-directory mc_off-src
+	signoff run -j 8 signoff/smar_mc_off.toml --only lock,design,bench --out build/signoff/ci-mc_off
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory early check
 
