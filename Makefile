@@ -10,7 +10,7 @@ PLACED = $(RESULTS)/3_place.odb
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
 
-.PHONY: synth floorplan place cts grt route final eco mc_off-src mc_off handoff handoff-bad-inputs signoff signoff-1.0 early check picture final-picture timing ci clean-flow
+.PHONY: synth floorplan place cts grt route final eco mc_off-src mc_off handoff handoff-bad-inputs signoff signoff-1.0 mutant-proofs early check picture final-picture timing ci clean-flow
 
 # Flow stages. Each first drops the earliest result whose inputs changed,
 # and the flow then runs every stage from there on.
@@ -136,7 +136,7 @@ CHECKS_LANE_B = \
 	"SMAR_RTL=$(MC_OFF_SRC)/rtl SMAR_WORK=build/sim/mc_off/bist_fault tests/cases/bist_fault.sh rtl" \
 	"SMAR_WORK=build/sim/mc_off/bist_fault tests/cases/bist_fault.sh netlist $(MC_OFF)/6_final.v" \
 	"tests/cases/spare_skip_cases.sh $(MC_OFF)" \
-	"tests/cases/mutant_proofs.sh"
+	"SMAR_RTL=$(MC_OFF_SRC)/rtl SMAR_WORK=build/formal/mutants_mc_off tests/cases/mutant_proofs.sh"
 
 signoff: final
 	@failed=""; \
@@ -172,7 +172,8 @@ OWN_CHECKS = \
 	"scripts/clock_check.sh $(FINAL)" \
 	"scripts/power_sim.sh && openroad -no_init -no_splash -exit scripts/ir_drop.tcl" \
 	"tests/cases/bist_fault.sh rtl" \
-	"tests/cases/bist_fault.sh netlist $(ECO)/6_final.v"
+	"tests/cases/bist_fault.sh netlist $(ECO)/6_final.v" \
+	"tests/cases/mutant_proofs.sh"
 
 signoff-1.0: final
 	@failed=""; \
@@ -189,6 +190,10 @@ signoff-1.0: final
 # Constraints in every mode and corner, on the placed database
 early: $(PLACED)
 	signoff run -j 8 signoff/smar.toml --early $(PLACED) --out build/signoff/early
+
+# Proofs that the surviving control mutants change no output
+mutant-proofs:
+	tests/cases/mutant_proofs.sh
 
 # Floorplan, layer and scan targets on the placed database
 check: $(PLACED)

@@ -26,13 +26,16 @@ passed mutants.
      - ``check_bist_length`` in test=bist: "BIST status with a tck edge 0.8
        clk cycles before done is due: 0x1, expected 0x0"
    * - 98
-     - ``rtl/smar_sequencer.sv:681``, bit 3 of ``block_column`` cleared at
-       the last block of a field without a previous field
-     - survives
+     - ``rtl/smar_sequencer.sv:681``, bit 3 of ``block_column`` cleared in
+       the skip branch, that is at every block of a field without a
+       previous field
+     - survives the bench; proved to change no output (run record Mutant
+       proofs)
    * - 99
      - ``rtl/smar_sequencer.sv:668``, ``row_end`` reloaded in every cycle
        outside STATE_SETUP
-     - survives
+     - survives the bench; proved to change no output (run record Mutant
+       proofs)
 
 ``check_vin_refill`` checks the lower bound on ``vin_*`` beats taken by
 the first ``out_*`` beat of each block, which the specification now gives
@@ -43,18 +46,23 @@ March test length of 2,572 ``clk`` cycles that the interface now gives
 (Memory BIST). Each check failed once on its mutant, and the late read
 also failed on a variant whose drain ends one cycle late.
 
-Mutant 98 changes ``block_column`` only after the last block of a field
-without a previous field. The sequencer is then idle, nothing reads that
-register into an output, and the next field start clears it two cycles
-before the run state. Mutant 99 weakens the strip test before the last
-candidates of a row, but block W-9 of the same row has already required
+Mutant 98 clears bit 3 on the skip branch's input of the column
+multiplexer. In a field without a previous field the column then runs 0 to
+7, and after the field's last block the sequencer stays in STATE_SKIP
+where the original returns to STATE_IDLE. An earlier version of this
+record said that the mutant changed the column only after the last block;
+the proofs in the run record Mutant proofs showed that reading wrong, and
+showed that no output changes even so.
+
+Mutant 99 weakens the strip test before the last candidates of a row, but block W-9 of the same row has already required
 every strip of the row, and the strip count only grows within a field.
 A copy of the bench that folded every output into a checksum on every
 clock edge read the same checksums with each of these mutants as without,
 over all eleven runs and eight more with 10% to 60% ``ref_*`` stalls, and
-read different checksums under mutant 90. Neither was proved: the
-sign-off command's own proof stopped undecided at its frame limit, and no
-other proof was run.
+read different checksums under mutant 90. The sign-off command's own
+proof stops undecided at its frame limit, so its mutants check still lists
+both as survivors. The project's own proofs are in the run record Mutant
+proofs.
 
 Weaknesses: the refill check is a lower bound only and runs only in fields
 whose ``vin_*`` never stalls, and the length check relies on ideal
