@@ -103,3 +103,44 @@ second block row nor a field end in the short runs (``--deep`` reaches the
 IDLE and SKIP split of mutant 98 at step 67 and mutant 99's first loop
 group at step 83). The sign-off command's mutants check is unchanged by
 these proofs and still lists 98 and 99 as survivors, above its bar.
+
+Mutant 109 of release 1.1
+-------------------------
+
+The bench of release 1.1, run on the copy that ``eco/sources.sh`` makes,
+leaves one more control mutant alive: 109 holds ``start_delay[1]`` at 1
+in the load of ``global_vector``, so the global candidate is loaded in
+every cycle instead of at the field's begin. The candidate unit's own
+output differs under it, so a proof at the unit's ports alone cannot pass.
+The driver's case 109 proves it in two parts instead:
+
+- A pair proof of two candidate units with shared inputs: every output
+  but the global candidate is equal in every cycle, and the global
+  candidate is equal whenever it is settled, that is once a field's begin
+  has passed and in any cycle that is not a field's begin (k-induction,
+  depth 8). The vector memories are cut out, and their outputs are
+  assumed equal only while both copies have driven the same memory pins.
+  The one assumption is that ``pan_vector`` and ``field_mc_off`` change
+  only in the cycle after a field start or around reset.
+- An environment proof on the whole design, the one of mutants 98 and 99
+  with two more groups of checks: the sequencer takes the global candidate
+  into a job, and the decision unit reads it, only when it is settled; and
+  the assumption above holds (k-induction, depth 4, with 15 supporting
+  invariants and 42 checks on the order of candidate lines in the
+  pipeline).
+
+The environment proof holds whatever the candidate unit does, so it holds
+for the mutant too, and the two parts together show that no port of the
+block changes. The driver on the 1.1 copy (environment, 98, 99 and 109)
+passed in 266 s, and on the 1.0 RTL, where it leaves 109 out with a
+message, in 202 s. It failed on the killed mutant 31 (``t0_vector`` 0x0000
+against 0x8000 at step 5), on case 109 pointed at the 1.0 RTL, on a wrong
+patch, on a 20 s time limit and on an environment proof missing one
+invariant.
+
+Not covered: the points at which the global candidate is read were taken
+from the RTL, so a reader added later would not be caught; no cover
+reaches an actual read, which needs 512 reference beats first; the unit's
+``vout_space`` property is left out of both copies, because the proof's
+front end cannot elaborate it; and both copies' memories start with equal
+contents.

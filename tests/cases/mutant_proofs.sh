@@ -2,11 +2,15 @@
 # Proofs of the surviving control mutants
 
 # Usage: tests/cases/mutant_proofs.sh [--deep] [CASE[=PATCH]...]
-# Cases are environment, 98 and 99, all three by default. CASE=PATCH runs a
-# mutant's proof on another patch, such as tests/cases/mutants/mutant_1.patch,
-# which must fail. --deep adds the cover traces of a whole field or block.
-# SMAR_RTL, SMAR_WORK and SMAR_PROOF_SECONDS override the RTL folder, the
-# work folder and the time limit of each proof (1200 s).
+# Cases are environment, 98 and 99 of the sequencer, and 109 of the
+# candidate unit, which exists only in the release 1.1 sources. The default
+# is environment, 98 and 99, and 109 too when the RTL has field_mc_off
+# (SMAR_RTL=build/mc_off/src/rtl). CASE=PATCH runs a mutant's proof on
+# another patch, such as tests/cases/mutants/mutant_1.patch for 98 or
+# mutant_31.patch for 109, which must fail. --deep adds the cover traces of
+# a whole field or block to 98 and 99. SMAR_RTL, SMAR_WORK and
+# SMAR_PROOF_SECONDS override the RTL folder, the work folder and the time
+# limit of each proof (1200 s).
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
@@ -44,11 +48,18 @@ run_task() {
   return 0
 }
 
+# Write an empty copy of a module, so that its outputs are free
+make_stub() {
+  local name=$1 dir=$2
+  { echo "// Empty $name"; sed -n "/^module $name\b/,/^);/p" "$rtl/$name.sv"; echo "endmodule"; } >"$dir/stub_$name.sv"
+  grep -q '^);' "$dir/stub_$name.sv"
+}
+
 # Prove that the patch makes the command's change, on the cell it names
 check_mutation() {
-  local number=$1 dir=$2
+  local number=$1 dir=$2 unit=$3 stubs=${4:-}
   cat >"$dir/mutation.ys" <<EOF
-read_slang --top smar_sequencer smar_sequencer.sv
+read_slang --top $unit --empty-blackboxes $stubs $unit.sv
 proc
 opt_expr -mux_undef -mux_bool
 opt_clean
@@ -56,12 +67,13 @@ write_rtlil original.il
 EOF
   cat >"$dir/mutation_equiv.ys" <<EOF
 read_rtlil command_mutant.il
-rename smar_sequencer gold
-read_slang --top smar_sequencer_mutant smar_sequencer_mutant.sv
+rename $unit gold
+read_slang --top ${unit}_mutant --empty-blackboxes $stubs ${unit}_mutant.sv
 proc
 opt_expr -mux_undef -mux_bool
 opt_clean
-rename smar_sequencer_mutant gate
+rename ${unit}_mutant gate
+memory
 async2sync
 equiv_make gold gate equiv
 hierarchy -top equiv
@@ -102,7 +114,7 @@ run_mutant() {
 
   # A patch given on the command line is a bad input, so skip its check
   if [ "$patch" = "$cases_dir/mutant_$number.patch" ]; then
-    check_mutation "$number" "$dir" || return
+    check_mutation "$number" "$dir" smar_sequencer || return
   else
     echo "mutant_proofs: mutant_$number: $patch is not the command's mutant $number, change not checked"
   fi
@@ -113,9 +125,9 @@ run_mutant() {
   fi
 }
 
-# Proof of the environment properties on the design around the sequencer
-run_environment() {
-  local dir=$work/environment file name
+# Copy the design around the sequencer for an environment proof
+copy_design() {
+  local dir=$1 case_name=$2 file name
   rm -rf "$dir"
   mkdir -p "$dir"
   for file in sync reset_sync bist_collar stream_in stream_out cur_buffer window sequencer match decision blend registers bist; do
@@ -126,15 +138,82 @@ run_environment() {
   # Cut the candidate unit, the macros, the clock gates, the register port
   # and the TAP out as empty modules, so that their outputs are free
   for name in smar_candidate smar_sram_1p smar_sram_2p smar_clock_gate smar_cfg_port smar_tap; do
-    { echo "// Empty $name"; sed -n "/^module $name\b/,/^);/p" "$rtl/$name.sv"; echo "endmodule"; } >"$dir/stub_$name.sv"
-    if ! grep -q '^);' "$dir/stub_$name.sv"; then
-      fail_case environment "no port list of $name in $rtl/$name.sv"
+    if ! make_stub "$name" "$dir"; then
+      fail_case "$case_name" "no port list of $name in $rtl/$name.sv"
+      return 1
+    fi
+  done
+  cp "$cases_dir"/{sequencer_environment,sequencer_invariants,environment}.sv "$dir/"
+}
+
+# Proof of the environment properties on the design around the sequencer
+run_environment() {
+  local dir=$work/environment
+  copy_design "$dir" environment || return
+  cp "$cases_dir/environment.sby" "$dir/"
+  run_task environment "$dir" prove || return
+  run_task environment "$dir" cover || return
+}
+
+# Proof of a mutant against the original candidate unit, and of its
+# environment properties on the design around the unit
+run_candidate_mutant() {
+  local number=$1 patch=$2 dir name
+  dir=$work/mutant_$number
+  rm -rf "$dir"
+  mkdir -p "$dir"
+  if ! grep -q 'field_mc_off' "$rtl/smar_candidate.sv"; then
+    fail_case "mutant_$number" "$rtl/smar_candidate.sv has no field_mc_off, so it is not a release 1.1 copy (set SMAR_RTL=build/mc_off/src/rtl)"
+    return
+  fi
+
+  # Leave out the unit's SVA property, which read_slang cannot elaborate. It
+  # checks vout_ready, which is a free input of the miter.
+  sed '/^  property vout_space;/,/^  assert property (vout_space);/d' "$rtl/smar_candidate.sv" >"$dir/smar_candidate.sv"
+  if grep -q 'property' "$dir/smar_candidate.sv"; then
+    fail_case "mutant_$number" "an SVA property is left in $rtl/smar_candidate.sv"
+    return
+  fi
+  cp "$dir/smar_candidate.sv" "$dir/smar_candidate_mutant.sv"
+  echo "mutant_proofs: mutant_$number: applying $patch"
+  if ! patch -s --fuzz=0 --no-backup-if-mismatch "$dir/smar_candidate_mutant.sv" <"$patch"; then
+    fail_case "mutant_$number" "$patch does not apply to $rtl/smar_candidate.sv"
+    return
+  fi
+  sed -i 's/^module smar_candidate (/module smar_candidate_mutant (/' "$dir/smar_candidate_mutant.sv"
+  if [ "$(grep -c '^module smar_candidate_mutant (' "$dir/smar_candidate_mutant.sv")" != 1 ]; then
+    fail_case "mutant_$number" "the mutated copy has no module smar_candidate_mutant"
+    return
+  fi
+  diff "$dir/smar_candidate.sv" "$dir/smar_candidate_mutant.sv" | sed -n '/^[<>]/s/^/  /p'
+
+  # Cut the memories out, and the collars too for the mutation check
+  for name in smar_sram_1p smar_bist_collar; do
+    if ! make_stub "$name" "$dir"; then
+      fail_case "mutant_$number" "no port list of $name in $rtl/$name.sv"
       return
     fi
   done
-  cp "$cases_dir"/{sequencer_environment,sequencer_invariants,environment}.sv "$cases_dir/environment.sby" "$dir/"
-  run_task environment "$dir" prove || return
-  run_task environment "$dir" cover || return
+  cp "$rtl/smar_bist_collar.sv" "$dir/"
+  cp "$cases_dir"/{candidate_pair,candidate_environment,mutant_$number}.sv "$cases_dir/mutant_$number.sby" "$dir/"
+
+  # A patch given on the command line is a bad input, so skip its check
+  if [ "$patch" = "$cases_dir/mutant_$number.patch" ]; then
+    check_mutation "$number" "$dir" smar_candidate "stub_smar_sram_1p.sv stub_smar_bist_collar.sv" || return
+  else
+    echo "mutant_proofs: mutant_$number: $patch is not the command's mutant $number, change not checked"
+  fi
+  run_task "mutant_$number" "$dir" prove || return
+  run_task "mutant_$number" "$dir" cover || return
+  if [ "$deep" = 1 ]; then
+    echo "mutant_proofs: mutant_$number: no deep cover for this mutant"
+  fi
+
+  # Prove the miter's assumption and the reads of the global candidate
+  copy_design "$dir/environment" "mutant_$number" || return
+  cp "$cases_dir"/{candidate_environment,mutant_${number}_environment}.sv "$cases_dir/mutant_${number}_environment.sby" "$dir/environment/"
+  run_task "mutant_${number}_environment" "$dir/environment" prove || return
+  run_task "mutant_${number}_environment" "$dir/environment" cover || return
 }
 
 # Read the cases
@@ -145,12 +224,19 @@ for argument in "$@"; do
     *) cases+=("$argument") ;;
   esac
 done
-[ ${#cases[@]} -gt 0 ] || cases=(environment 98 99)
 command -v sby >/dev/null && command -v yosys >/dev/null || { echo "mutant_proofs: FAIL no sby or yosys"; exit 1; }
 [ -f "$rtl/smar_sequencer.sv" ] || { echo "mutant_proofs: FAIL no $rtl/smar_sequencer.sv"; exit 1; }
 mkdir -p "$work"
 work=$(cd "$work" && pwd)
 echo "mutant_proofs: RTL from $rtl, work in $work"
+if [ ${#cases[@]} -eq 0 ]; then
+  cases=(environment 98 99)
+  if grep -q 'field_mc_off' "$rtl/smar_candidate.sv"; then
+    cases+=(109)
+  else
+    echo "mutant_proofs: $rtl has no field_mc_off, so mutant 109 of release 1.1 is not among the cases"
+  fi
+fi
 started=$(date +%s)
 
 for item in "${cases[@]}"; do
@@ -160,6 +246,7 @@ for item in "${cases[@]}"; do
   case $number in
     environment) run_environment ;;
     98|99) run_mutant "$number" "$patch" ;;
+    109) run_candidate_mutant "$number" "$patch" ;;
     *) fail_case "$item" "unknown case" ;;
   esac
 done
