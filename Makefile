@@ -112,8 +112,18 @@ mc_off-src:
 # synthesised as in the flow, the changed registers' cones, the two new
 # flip-flops in the chains and on clock leaves, the spare cells, and repair
 # rounds judged on the sign-off command's extraction
-mc_off: eco mc_off-src
-	eco/mc_off.sh $(ECO) $(MC_OFF) $(ORFS) FLOW_VARIANT=mc_off
+MC_OFF_STATUS = $(MC_OFF)/mc_off.status
+
+mc_off: eco
+	inputs=$$(cat eco/* $(ECO)/6_final.odb | sha1sum | cut -d' ' -f1); \
+	if [ -f $(MC_OFF_STATUS) ] && [ "$$(cat $(FLOW_WORK)/hashes/mc_off 2>/dev/null)" = "$$inputs" ]; then \
+	  echo "mc_off: $$(cat $(MC_OFF_STATUS))"; \
+	  grep -q '^met' $(MC_OFF_STATUS); \
+	else \
+	  rm -f $(MC_OFF_STATUS); \
+	  echo "$$inputs" > $(FLOW_WORK)/hashes/mc_off; \
+	  eco/mc_off.sh $(ECO) $(MC_OFF) $(ORFS) FLOW_VARIANT=mc_off; \
+	fi
 
 # Sign-off of release 1.1: the 1.0 flow and timing ECO, the MC_OFF ECO, and
 # then the sign-off command beside the project's own checks on the 1.1
