@@ -555,13 +555,13 @@ step_done "spares"
 check_placement -verbose
 set moved 0
 set gone 0
-foreach {name record} $start {
+foreach {name entry} $start {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
     incr gone
     continue
   }
-  lassign $record master x y
+  lassign $entry master x y
   if {[list $x $y] ne [$inst getLocation]} {
     puts "mc_off: [$inst getName] moved"
     incr moved
