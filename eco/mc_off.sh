@@ -3,12 +3,9 @@
 
 # Usage: eco/mc_off.sh BASE_RESULTS MC_OFF_RESULTS ORFS_COMMAND...
 #
-# BASE_RESULTS holds the routed 1.0 layout of the timing ECO, and the
-# ORFS command must write to MC_OFF_RESULTS (FLOW_VARIANT=mc_off). The
-# stage synthesises the patched RTL, proves which registers changed, copies
-# their cones into the 1.0 layout, adds the spare cells, routes, and then
-# repairs in rounds judged on the sign-off command's extraction, as the
-# 1.0 timing ECO does. SMAR_ECO_SPARES=0 leaves the spare cells out.
+# Run it from the project's root. BASE_RESULTS holds the routed 1.0 layout
+# of the timing ECO, and the ORFS command must write to MC_OFF_RESULTS
+# (FLOW_VARIANT=mc_off). SMAR_ECO_SPARES=0 leaves the spare cells out.
 set -e
 base=$1
 results=$2
@@ -36,7 +33,7 @@ for file in 6_final.odb 6_final.sdc scan_chains.txt 1_2_yosys.v; do
   fi
 done
 rm -rf "$results"
-mkdir -p "$results" "$out"
+mkdir -p "$results" "$(dirname "$out")"
 echo "# kind name value" > "$record"
 
 # Time one step of the stage into the record
@@ -109,7 +106,7 @@ while :; do
   set -e
   echo "step extraction_round$round $(( $(date +%s) - started ))" >> "$record"
   tail -n 30 "${out}_round$round.log"
-  verdicts=$(python3 - "${out}_round$round/report.json" "$round" "$record" <<'EOF'
+  verdicts=$(python3 - "${out}_round$round/report.json" "$round" "$record" 2>&1 <<'EOF'
 import json
 import sys
 
@@ -125,7 +122,7 @@ with open(sys.argv[3], "a") as record:
             record.write(f"round {sys.argv[2]} {side} {corner} {worst}\n")
 print(" ".join(f"{name}={checks[name]['status']}" for name in ("parasitics", "slack", "electrical")))
 EOF
-)
+) || true
   echo "mc_off: round $round: $verdicts"
   case "$verdicts" in
     *parasitics=pass*slack=pass*electrical=pass*)
