@@ -10,7 +10,7 @@ PLACED = $(RESULTS)/3_place.odb
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
 
-.PHONY: synth floorplan place cts grt route final eco mc_off-src mc_off handoff handoff-bad-inputs signoff signoff-1.0 mutant-proofs early check picture final-picture timing ci clean-flow
+.PHONY: synth floorplan place cts grt route final eco mc_off-src mc_off mc_off-except handoff handoff-bad-inputs signoff signoff-1.0 mutant-proofs early check picture final-picture timing ci clean-flow
 
 # Flow stages. Each first drops the earliest result whose inputs changed,
 # and the flow then runs every stage from there on.
@@ -125,6 +125,10 @@ mc_off: eco
 	  eco/mc_off.sh $(ECO) $(MC_OFF) $(ORFS) FLOW_VARIANT=mc_off; \
 	fi
 
+# List the start cells that the ECO removed for the frozen check
+mc_off-except:
+	python3 eco/frozen_except.py $(MC_OFF)/mc_off_cells.txt signoff/smar_mc_off.removed.toml
+
 # Sign-off of release 1.1: the 1.0 flow and timing ECO, the MC_OFF ECO, and
 # then the sign-off command beside the project's own checks on the 1.1
 # layout, in two lanes. Every step runs, and the target fails if any of
@@ -133,6 +137,7 @@ RELEASE_1_0_GDS = 9803ab8983fa668dc723e6d6a807dc74
 MC_OFF_FINAL = $(MC_OFF)/6_final.odb
 SPARE_TABLE = $(MC_OFF)/spares.csv
 LANES = build/signoff/lanes
+SIGNOFF_FLAGS =
 CHECKS_LANE_A = \
 	"SMAR_ODB=$(PLACED) openroad -no_init -exit scripts/check_floorplan.tcl" \
 	"SMAR_AFTER_PLACEMENT=1 SMAR_ODB=$(MC_OFF_FINAL) openroad -no_init -exit scripts/check_floorplan.tcl" \
@@ -153,7 +158,7 @@ signoff: final
 	$(MAKE) --no-print-directory mc_off || failed="$$failed mc_off"; \
 	test -f $(MC_OFF_FINAL) || { echo "signoff: FAIL:$$failed, no 1.1 layout"; exit 1; }; \
 	rm -rf $(LANES); mkdir -p $(LANES); touch $(LANES)/failed; \
-	( signoff run -j 8 signoff/smar_mc_off.toml > $(LANES)/command.log 2>&1 || echo "signoff" >> $(LANES)/failed ) & \
+	( signoff run -j 8 signoff/smar_mc_off.toml $(SIGNOFF_FLAGS) > $(LANES)/command.log 2>&1 || echo "signoff" >> $(LANES)/failed ) & \
 	( for step in $(CHECKS_LANE_B); do \
 	    echo "signoff: $$step"; \
 	    sh -c "$$step" || echo "[$$step]" >> $(LANES)/failed; \

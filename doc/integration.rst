@@ -26,10 +26,16 @@ minimum spacing around it (0.21 um on Metal3 and Metal4, 1.64 um on
 TopMetal1). Reach a signal pin on its own layer from outside the outline,
 and a supply strap from TopMetal2 through TopVia2.
 
-The abstract carries no antenna figures, so ``check_antennas`` on the chip
-does not see the block's side of the nets that cross its edge. Place an
-``sg13g2_antennanp`` beside each of the block's inputs and beside each gate
-that a block output drives, and check antennas on the chip's GDS.
+From release 1.1 every signal pin of the abstract carries the block's
+side of its net for ``check_antennas`` on the chip: ``ANTENNAGATEAREA``
+(the gate area of the block's sinks, 0 on outputs) and
+``ANTENNADIFFAREA`` (the diffusion of the block's driver or diodes) on the
+pin's layer, and ``ANTENNAPARTIALMETALAREA`` and
+``ANTENNAPARTIALCUTAREA`` for the block's metal and vias on each layer of
+the pin net. The hand-off reads them back against the layout. A trial top
+that brought every pin to its boundary on Metal2 to Metal5 needed a diode
+on 26 of the 367 nets, which the release 1.0 abstract would not have
+shown, so check antennas on the chip with these figures.
 
 Pins
 ----
@@ -363,6 +369,25 @@ each (8,231 in all) and four lockup latches, one on each of chains 0
 to 3, and the order equals the one that the project's scan shift
 simulation passed on that layout.
 
+Spare cells
+-----------
+
+From release 1.1 the block holds clusters of spare cells, so that a later
+change can be made in metal alone. The clusters stand on a grid of 15 by
+9 points, 148.6 um by 153.3 um apart, wherever a point falls in the cell
+rows, which gives 100 clusters over the whole cell area, the packed north
+band included. Each cluster holds two ``sg13g2_nand2_1``, two
+``sg13g2_nor2_1``, two ``sg13g2_inv_1``, one ``sg13g2_mux2_1``, one
+``sg13g2_a21o_1``, one ``sg13g2_buf_1`` and one scan flip-flop
+``sg13g2_sdfrbpq_1``, with three tie cells for their inputs. Outputs are
+open, and the flip-flop's clock, data, scan and reset inputs are tied, so
+it is in no chain. A spare is named ``spare_<cluster>_<cell>``, and
+``smar_spares.csv`` gives the name, cell, place and cluster of each.
+
+To use a spare, rename it and remove it from the table, because the
+chain check, the shift simulation and the clock check skip instances named
+``spare_*`` and require their count of flip-flops to equal the table's.
+
 Arbiter and deinterlacer
 ------------------------
 
@@ -501,9 +526,19 @@ commit, and the size and checksum of each file.
      - Against the interface, section Test access port
      - ``make handoff`` at 70ce81c
 
-The timing models have no derates, since ``write_timing_model`` leaves
-them out, so apply your own to the cell ``smar`` as to any macro. Their
-arcs include the block's clock tree from each clock pin, and no input's
-driving cell. ``VDD`` and ``VSS`` are supply pins of the models. The
+From release 1.1 the timing models carry the block's 5% on-chip
+variation. ``write_timing_model`` leaves derates out, so each model is
+written from copies of the libraries whose cell delays are scaled by 1.05
+for late and 0.95 for early paths, and from the sign-off parasitics with
+their resistance scaled the same way. Set the derate of the instance
+``smar`` to 1.0 on the chip, so that the block is not derated twice.
+Each input is characterised at the slew of the sign-off driving cell
+(``sg13g2_buf_4``), and the arcs do not follow another input slew. The
+setup arcs of the inputs bounded by a maximum delay without clock latency
+(``scan_in`` and ``trst_n`` into ``clk`` in func, bist and tap) hold the
+whole path. The arcs include the block's clock tree from each clock pin.
+The clock-to-output arcs hold only the late delay, so output hold timed
+through a model is 0.31 to 0.37 ns optimistic at the slow corner: time
+output hold with the netlist and parasitics. ``VDD`` and ``VSS`` are supply pins of the models. The
 models' ``area`` (2,986,770 um2 in release 1.0) is not the outline's,
 so take the size from the abstract.
