@@ -220,10 +220,10 @@ picture: $(PLACED)
 	SMAR_ODB=$(PLACED) SMAR_BOXES=$(FLOW_WORK)/smar_place.boxes openroad -no_init -exit scripts/layout_boxes.tcl
 	$(PYTHON_EXE) scripts/layout_image.py $(FLOW_WORK)/smar_place.boxes $(FLOW_WORK)/smar_place.png
 
-# Final layout picture, from the ECO's layout (runs/final-layout.png)
+# Final layout picture, from the 1.1 layout (runs/final-layout.png)
 final-picture:
-	test -f $(FINAL)
-	SMAR_ODB=$(FINAL) SMAR_BOXES=$(FLOW_WORK)/smar_final.boxes openroad -no_init -exit scripts/layout_boxes.tcl
+	test -f $(MC_OFF_FINAL)
+	SMAR_ODB=$(MC_OFF_FINAL) SMAR_BOXES=$(FLOW_WORK)/smar_final.boxes openroad -no_init -exit scripts/layout_boxes.tcl
 	$(PYTHON_EXE) scripts/layout_image.py $(FLOW_WORK)/smar_final.boxes $(FLOW_WORK)/smar_final.png
 
 # Continuous integration: sources and bench, then the flow through placement

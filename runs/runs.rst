@@ -216,3 +216,30 @@ placement parasitics, so those slacks are estimates.
      - 0
      - 0 (router and kit deck)
      - 996,127 um2 of cells
+   * - `Rebuild of release 1.0 in a fresh clone <rebuild-1.0.rst>`_
+     - cffc0ae
+     - GDS, whole sign-off and own checks, 3 h 15 min
+     - +0.062
+     - 0
+     - +0.050
+     - 0
+     - 0 (router and kit deck)
+     - 996,127 um2 of cells, GDS digest equal to release 1.0's
+   * - `MC_OFF ECO, change and spares <mc-off-eco.rst>`_
+     - 57d574e
+     - routed 1.1 layout, round 0 extraction
+     - +0.064
+     - 0
+     - +0.048
+     - 0
+     - 0 (router)
+     - 24 fanout misses on the copied cones
+   * - `MC_OFF ECO, repair round 1 <mc-off-eco.rst>`_
+     - 57d574e
+     - routed 1.1 layout, round 1 extraction
+     - +0.057
+     - 0
+     - +0.047
+     - 0
+     - 0 (router)
+     - 2,060 cells added, 504 removed, 0 moved

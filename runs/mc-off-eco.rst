@@ -1,0 +1,105 @@
+MC_OFF ECO on the 1.0 layout
+============================
+
+Release 1.1 adds ``TUNE`` and the MC_OFF field to the routed layout of
+release 1.0 by an ECO, with the spare cell clusters in the same base-layer
+change. ``make mc_off`` ran the stage (``eco/mc_off.sh`` at commit
+57d574e, ``eco/mc_off.tcl`` at 77b5ae9) on the 1.0 layout rebuilt from
+committed files, whose GDS has release 1.0's digest (run record Rebuild of
+release 1.0). It took 37 min on 8 threads: 35 s of synthesis, 112 s of
+proof, 13 min for the change and its routing, one repair round of 17 min,
+and two extractions of 2 min each.
+
+Change
+------
+
+The patched RTL was synthesised as the flow does (49,611 cells against
+49,493). A Yosys proof matched the two netlists register by register, with
+the two new registers free, and proved 27,783 of 27,864 compare points
+equal. The 81 that differ are the registers whose next state changed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Bits
+     - Why
+   * - ``u_candidate.t0_vector``, ``t1_vector``, ``global_vector``,
+       ``left_update``, ``upper_update``
+     - 16 each
+     - zero in an MC_OFF field
+   * - ``u_registers.read_data``
+     - bit 0
+     - reads ``TUNE`` at 0x0B
+   * - ``u_registers.mc_off_q``, ``u_registers.field_mc_off``
+     - 1 each
+     - new: the register bit and its field copy
+
+No register of ``u_decision`` or ``u_sequencer`` changed, which the stage
+checks and fails on otherwise. The fan-in cones of these 83 registers,
+684 gates to 226 leaves, were copied into the layout, and the 504 old
+gates and buffers left driving nothing were removed, with no antenna
+diode on their nets. The 686 new cells were legalized with every start
+cell locked, 6.5 um from their targets on average and 21.8 um at most.
+
+Both new flip-flops joined chain 0, whose tail was nearest (245 um and
+275 um), so the chains hold 1,028 to 1,031 flip-flops, 0.29% apart. Each
+takes its clock from a leaf of the free-running ``clk`` domain of its RTL
+neighbours that had seven sinks (``clknet_leaf_148_clk_regs`` and
+``clknet_leaf_129_clk_regs``, 73 um and 50 um from their drivers), so no
+leaf buffer was needed.
+
+The spares went into free sites on a grid of 15 by 9 points, 148.6 um by
+153.3 um apart: 100 points fall in the cell rows, 45 of them in the north
+band. That is 100 clusters and 1,300 cells (300 ties), 16,330 um2 or
+1.64% of the cell area. The plan asks for clusters about 150 um apart and
+about 1% of the cell area, and its cluster of 163 um2 cannot meet both. The
+pitch was kept, so that every part of the cell area has spares within
+about 110 um.
+
+Repair
+------
+
+The first extraction met setup (+0.064 ns) and hold (+0.048 ns) but
+failed the fanout check in every mode and corner:
+
+::
+
+   FAIL  electrical   31 of 46 items passed, 121 s
+           fail fanout/func/slow_1p08V_125C: 24 pins over; worst mc_off_42754/Y 32 (at most 8), mc_off_42930/Y 32 (at most 8)
+
+The copied cones are synthesis output, whose select nets fan out to 32
+pins. The round's design repair buffered them and cost setup (-0.549 ns
+on its estimate), and its timing repair recovered it (+0.107 ns on the
+estimate). It added 74 buffers, sized 4 start cells in place and sized 3
+of them back for lack of room, and rerouted 126 nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Extraction
+     - Setup, slow
+     - Hold, fast
+     - Electrical
+   * - 1.0 layout
+     - +0.062 ns
+     - +0.050 ns
+     - 46 of 46
+   * - Round 0, after the change
+     - +0.064 ns
+     - +0.048 ns
+     - 31 of 46
+   * - Round 1, after repair
+     - +0.057 ns
+     - +0.047 ns
+     - 46 of 46
+
+The frozen check of ``smar-mc_off`` on the result: 0 start cells moved,
+504 removed (all listed), 2,060 added, 4 resized and 2,778 nets rerouted,
+with pins, pin order and outline unchanged. ``runs/final-layout.png``
+shows the spare grid in green (``make final-picture``), and
+``runs/layout-1.0.png`` the 1.0 layout.
+
+Not done by the stage: it buffers the cones' select nets only in the
+repair round, so every run needs one round. The antenna repair after the
+round's routing ran once.
