@@ -1,6 +1,87 @@
 Samarinda-MAR release notes
 ===========================
 
+Release 1.1 (in preparation)
+----------------------------
+
+Release 1.1 adds the register ``TUNE`` at 0x0B, whose bit MC_OFF makes
+every candidate of the next field the zero vector (Samarinda-MAR
+specification, A field without motion compensation), and 100 clusters of
+spare cells. Both are made as one ECO on the routed layout of release 1.0,
+so placement, pins, pin order and outline are those of 1.0. A field that
+starts with MC_OFF clear behaves as in release 1.0, and every register
+read other than ``TUNE`` is unchanged.
+
+The hand-off of release 1.1 also closes three limits of release 1.0: the
+abstract carries antenna figures for every signal pin, the timing models
+carry the block's 5% on-chip variation, and a trial top routes the
+abstract with DRC and antennas clean and times the models against the
+netlist and parasitics. The Samarinda-MAR integration guide describes
+each.
+
+Release 1.1 is not handed off yet. The figures below come from the ECO
+stage of ``make mc_off`` and ``make signoff`` on the rebuilt 1.0 layout
+(Samarinda-MAR run records, MC_OFF ECO on the 1.0 layout), not from the
+one uninterrupted run from an empty build that a release needs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Requirement
+     - Release 1.0
+     - Release 1.1 layout
+   * - Setup slack, slow corner
+     - not negative
+     - +0.062 ns
+     - +0.057 ns
+   * - Hold slack
+     - not negative
+     - +0.050 ns
+     - +0.047 ns
+   * - Slew, capacitance, fanout
+     - Liberty and SDC limits
+     - 46 of 46
+     - 46 of 46
+   * - clk insertion, slow and fast
+     - at most 3.0 ns
+     - 2.693 ns, 1.206 ns
+     - 2.694 ns, 1.207 ns
+   * - clk skew, slow and fast
+     - within 0.6 ns
+     - 0.404 ns, 0.200 ns
+     - 0.405 ns, 0.200 ns
+   * - Stream port registers, slow
+     - 2.4 to 3.0 ns
+     - 2.452 to 2.636 ns
+     - 2.462 to 2.639 ns
+   * - Scan chains
+     - 8, within 2%
+     - 1,028 to 1,029 flip-flops
+     - 1,028 to 1,031 flip-flops (0.29%), 100 spare flip-flops outside
+   * - Static IR drop at 1.25 x max(workload, March)
+     - at most 2% a rail
+     - 0.966% (VDD, fast)
+     - 0.966% (VDD, fast, 124.62 mW)
+   * - Start cells moved, removed
+     - none moved
+     - 
+     - 0 moved, 504 removed (the old cones)
+   * - Cells added
+     - 
+     - 
+     - 2,060: 2 registers, 684 cone gates, 1,300 spare cells, 74 repair
+       buffers
+   * - Bench on the patched RTL
+     - every run passes
+     - 16 of 16 items
+     - 17 of 17 items (test=mc_off added)
+   * - Mutants
+     - 85% of 30, 70% of 20 in control
+     - 30 of 30, 18 of 20
+     - 30 of 30, 17 of 20; survivors 98, 99 and 109 proved to change no
+       output
+
 Release 1.0
 -----------
 

@@ -8,15 +8,40 @@ current ones. The datapath runs at 133.33 MHz and takes 87 cycles a block
 (128 allowed). It is built flat in IHP SG13G2 with eight two-port window
 banks and three single-port vector memories, full scan, March C- memory
 BIST and an IEEE 1149.1 TAP. The die is 2,268.0 um by 1,417.5 um
-(3.215 mm2).
+(3.215 mm2). Release 1.1 adds the register `TUNE`, whose bit MC_OFF
+turns motion compensation off for a field so that picture tuning can
+compare the result with and without it, and 100 clusters of spare cells
+for later metal-only changes. It is made as an ECO on the routed 1.0
+layout.
 
 ![Final layout](runs/final-layout.png)
 
-The picture shows the signed-off layout after the timing ECO of the run
-in `runs/release-signoff.rst` (macros blue, cells orange), drawn by
-`make final-picture`.
+The picture shows the release 1.1 layout of the run in
+`runs/mc-off-eco.rst` (macros blue, cells orange, spare cells green),
+drawn by `make final-picture`. `runs/layout-1.0.png` shows release 1.0.
 
-## Targets and results
+## Releases
+
+Release 1.0 is the current release: signed off and handed off from commit
+70ce81c (`runs/release-signoff.rst`, `doc/release-notes.rst`). `make
+signoff` (now `make signoff-1.0`) in a fresh clone of cffc0ae on an empty
+build rebuilt it in
+one uninterrupted run of 3 h 15 min, ending in SIGNOFF PASS and "the
+command and every own check passed" at exactly the figures of
+`runs/signoff.csv`, and its GDS equals the released one apart from date
+stamps (digest 9803ab89, `runs/rebuild-1.0.rst`). The 1.0 RTL, bench,
+constraints and flow are unchanged, so `make eco` still builds it.
+
+Release 1.1 is not released yet. Its change, spares, ECO stage, sign-off
+configuration and hand-off additions are in place, and the figures in
+the release 1.1 table below come from `make mc_off` at commit 57d574e and
+then `make signoff SIGNOFF_FLAGS=--record` at commit 89e2385 in the same
+build, on the 1.0 layout rebuilt by the run above. Commit 89e2385 changes
+no input of the ECO stage. Still open: one uninterrupted `make signoff`
+from an empty build at the release commit, `signoff run
+signoff/smar_mc_off.toml --release`, and `make handoff` from that run.
+
+## Targets and results of release 1.0
 
 The design is signed off. `make eco` and `make signoff` on an empty build
 at commit b795fad built the layout and passed every own check; the
@@ -59,6 +84,30 @@ of that layout (`doc/release-notes.rst`).
 | DRC, LVS, antennas, routing | clean | clean (density not checked by sign-off) | sign-off |
 | Power, workload | | 71.1 mW typical | sign-off |
 
+## Targets and results of release 1.1
+
+Figures of the 1.1 layout from `make mc_off` and `make signoff` on the
+rebuilt 1.0 layout (see Releases above, `runs/mc-off-eco.rst`); they are
+not yet from one uninterrupted run.
+
+| Target | Specification | Measured | Run |
+| --- | --- | --- | --- |
+| Change | every candidate zero in an MC_OFF field; no register of the decision unit or sequencer changed | 81 register bits of the candidate unit and the read data changed, 2 new registers, proved by the ECO stage | ECO stage |
+| Bench on the patched RTL | all pass | 17 of 17 items, test=mc_off added | sign-off of smar-mc_off |
+| Coverage | 90% lines and branches | 99.7% of lines, 99.5% of branches | sign-off |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30; 17 of 20 in control, survivors 98, 99 and 109 proved to change no output (`runs/mutant-proofs.rst`) | sign-off, `tests/cases/mutant_proofs.sh` |
+| Frozen layout | no start cell moved | 0 moved, 504 old cone gates removed, 2,060 cells added, 4 resized, pins and outline unchanged | sign-off frozen check |
+| Equivalence to the patched synthesis | proved | proved | sign-off |
+| Setup, slow corner, all modes | no negative slack | +0.057 ns | sign-off |
+| Hold, both corners, all modes | no negative slack | +0.047 ns | sign-off |
+| Slew, capacitance, fanout | Liberty and SDC limits | pass, 46 of 46 | sign-off |
+| clk insertion | at most 3.0 ns | 2.694 ns slow, 1.207 ns fast | clock check |
+| clk skew | within 0.6 ns | 0.405 ns slow, 0.200 ns fast | clock check |
+| Stream port clock arrival | 2.4 to 3.0 ns | 2.462 to 2.639 ns | clock check |
+| Scan chains | 8, within 2% | 1,028 to 1,031 flip-flops (0.29% apart), 4 lockup latches, 100 spare flip-flops skipped | chain check, shift simulation |
+| Spare cells | clusters about 150 um apart, about 1% of the cell area | 100 clusters on a 148.6 x 153.3 um grid, 1,300 cells, 1.64% of the cell area | ECO stage |
+| IR drop at 1.25 x max(workload, March) | 2% a rail | 0.966% worst (VDD, fast corner, 124.62 mW) | IR check |
+
 ## RTL freeze
 
 The RTL changed after the freeze of commit 9778760 in commit 65e0f7e, with
@@ -71,31 +120,49 @@ test, and a new run of the whole flow.
 
 ## Closed and open
 
-Closed: specification, interface and design review (`doc/`), the model,
-the full RTL and testbench, constraints for the five modes, the flow from
-synthesis to GDS at the frozen outline with scan chains, buffered scan
-ports, tie sharing, clock trees to the common insertion target with the
-stream port registers inside their window, routing with no DRC, antenna
-or overflow, the routed timing ECO that closes on sign-off's own
-extraction (`make eco`), every sign-off check, the project's own checks
-with their bad inputs, coverage in CI, `make signoff`, and the hand-off
-views of `make handoff` with their integration notes
-(`doc/integration.rst`) and release notes (`doc/release-notes.rst`).
-`signoff/pending` is removed, since nothing is open.
+Closed for release 1.0: specification, interface and design review
+(`doc/`), the model, the full RTL and testbench, constraints for the five
+modes, the flow from synthesis to GDS at the frozen outline with scan
+chains, tie sharing, clock trees to the common insertion target, routing
+with no DRC, antenna or overflow, the routed timing ECO (`make eco`), every
+sign-off check, the project's own checks with their bad inputs, coverage
+in CI, `make signoff-1.0`, the hand-off views and their notes, and the
+rebuild of 1.0 from committed files.
 
-Open, and known weaknesses:
+Closed for release 1.1 so far: the specification and interface of `TUNE`
+and MC_OFF, design review rows 19 to 23, the RTL and bench patches in
+`eco/` with the bench, mutants and coverage on the patched copy, the ECO
+stage (`make mc_off`), the spare cells and the three own checks that skip
+them, `signoff/smar_mc_off.toml` with its frozen table, goals and
+moved-cell fault, proofs of the surviving control mutants 98, 99 and 109,
+antenna figures in the abstract, derated timing models and the trial top.
+`signoff/pending` does not exist, since nothing is listed as open.
+
+Open:
+
+- Release 1.1 needs one uninterrupted `make signoff` from an empty build
+  at the release commit, then `signoff run signoff/smar_mc_off.toml
+  --release` and `make handoff` from that run, and its release notes then
+  move from "in preparation" to released.
+
+Known weaknesses:
 
 - The cell count is 25% over the planned 31,000 with `BLEND_LANES` at its
   lowest value of 2 (`runs/first-synthesis.rst`).
-- Control mutants 98 and 99 survive. Both are argued in
-  `runs/mutant-tests.rst` to change no output in any cycle; that was
-  shown by simulation of every run with a checksum of all outputs, not
-  proved.
-- The first extraction of every ECO so far has found the BIST enable
-  unbuffered (38 slew misses), because the flow's functional case
+- The sign-off command's own proof of the surviving control mutants stops
+  undecided, so its mutants check still lists 98, 99 and 109. The project
+  proves each equivalent at the ports with six proved assumptions
+  (`runs/mutant-proofs.rst`).
+- The first extraction of every timing ECO has found the BIST enable
+  unbuffered (38 slew misses), because the 1.0 flow's functional case
   analysis holds it constant during repair; the ECO's round fixes it. The
-  flow itself does not.
-- The hand-off's own limits are listed in the release notes.
+  1.0 flow is frozen, so this stays.
+- The MC_OFF ECO copies synthesis output, whose select nets fan out to 32
+  pins, so every run of the stage needs its repair round.
+- The spares take 1.64% of the cell area, over the plan's about 1%,
+  because the plan's cluster at the plan's pitch cannot meet both.
+- Output hold timed through the hand-off models is 0.31 to 0.37 ns
+  optimistic; the other hand-off limits are in the release notes.
 
 ## Use
 
@@ -109,28 +176,35 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs `signoff run signoff/smar.toml --only lock,design,bench,mutants,coverage`,
-the flow through placement with the scan chains, `signoff run --early` on
-the placed database, the floorplan check (`scripts/check_floorplan.tcl`)
-and the chain check (`scripts/check_chains.tcl`). It takes about 20
-minutes on 15 cores.
+the release 1.1 bench (`signoff run signoff/smar_mc_off.toml --only
+lock,design,bench` on the patched copy), the flow through placement with
+the scan chains, `signoff run --early` on the placed database, the
+floorplan check (`scripts/check_floorplan.tcl`) and the chain check
+(`scripts/check_chains.tcl`). It takes about 25 minutes on 15 cores.
 
-`make signoff` builds the layout to GDS from a clean checkout (about 65
-minutes on 8 threads), runs the timing ECO in rounds, each judged on the
-sign-off command's own extraction (about 20 minutes for one round), runs
-`signoff run signoff/smar.toml` (about 50 minutes) and then the project's
-own checks (about 40 minutes, most of it the IR check's power
-simulations). It runs outside CI. A release adds
-`signoff run signoff/smar.toml --release --out build/signoff/release` on
-the same layout (about 35 minutes).
+`make signoff` signs off release 1.1. It builds the 1.0 layout to GDS from
+a clean checkout (about 55 minutes on 8 threads), runs the 1.0 timing ECO
+(about 25 minutes), runs the MC_OFF ECO stage (about 40 minutes), and then
+runs `signoff run signoff/smar_mc_off.toml` beside the project's own checks
+in two lanes (about 50 minutes). It runs outside CI. A release adds
+`signoff run signoff/smar_mc_off.toml --release --out
+build/signoff/release` on the same layout. `make signoff-1.0` signs off
+release 1.0 on the rebuilt 1.0 layout.
 
 | Target | What it does |
 | --- | --- |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | flow stages; each reruns from the first stage whose inputs changed in content |
 | `make eco` | the timing ECO on the routed layout (`flow/eco_rounds.sh`, `flow/eco.tcl`), in rounds until the sign-off command's extraction meets slack and electrical, as the flow variant `eco`, which sign-off and the hand-off views read |
-| `make signoff` | the whole flow, the sign-off command and the own checks below |
-| `make handoff` | from the ECO's layout and a sign-off run that ended in SIGNOFF PASS: GDS, LEF and pin table, netlists, the sign-off run's SPEF, a Liberty model and SDC for each mode at the slow and fast corners, the chain order and the TAP table, each read back, in `build/handoff` with a `MANIFEST` |
+| `make mc_off-src` | the 1.0 RTL, model, bench and design.json with the patches of `eco/` applied, in `build/mc_off/src` |
+| `make mc_off` | the MC_OFF ECO on the routed 1.0 layout (`eco/mc_off.sh`): patched synthesis, proof of the changed registers, their cones, new flip-flops in the chains and on clock leaves, spare cells, incremental routing and repair rounds judged on the sign-off command's extraction; reruns only when `eco/` or the 1.0 layout changed |
+| `make mc_off-except` | writes the removed start cells of the ECO into `signoff/smar_mc_off.removed.toml` for the frozen check |
+| `make signoff` | release 1.1: the flow, both ECOs, the sign-off command and the own checks below |
+| `make signoff-1.0` | release 1.0: the flow, the timing ECO, `signoff run signoff/smar.toml` and the 1.0 own checks |
+| `make handoff` | from the 1.1 layout and a sign-off run that ended in SIGNOFF PASS: GDS, LEF with antenna figures and pin table, netlists, the sign-off run's SPEF, a derated Liberty model and SDC for each mode at the slow and fast corners, the chain order, the TAP table and the spare table, each read back, then the trial top, in `build/handoff` with a `MANIFEST` |
+| `make handoff-bad-inputs` | each hand-off read-back on a damaged view |
+| `make mutant-proofs` | the proofs of the surviving control mutants on the 1.0 RTL |
 | `make check`, `early`, `timing`, `picture` | floorplan and chain checks, early sign-off and placed timing on the placed database, placement picture |
-| `make final-picture` | picture of the ECO's final layout |
+| `make final-picture` | picture of the 1.1 layout with its spare cells |
 
 The project's own checks cover what the sign-off command does not
 measure. Each was seen to fail on a bad input from `tests/cases/`.
@@ -144,17 +218,22 @@ measure. Each was seen to fail on a bad input from `tests/cases/`.
 | clk insertion and skew, all modes, both corners, stream port arrival | `scripts/clock_check.sh` | `tests/cases/clock_detour.sh` |
 | Static IR drop at 1.25 times the larger of workload and March power | `scripts/power_sim.sh`, `scripts/ir_drop.tcl` | `tests/cases/ir_drop_bad_inputs.sh` |
 | March test on a memory with a stuck read data bit, RTL and final netlist, status names exactly that macro | `tests/cases/bist_fault.sh` | its case that names a macro but injects nothing |
+| Spare cells skipped by the chain, shift and clock checks, counted against the spare table | `scripts/check_chains.tcl`, `scripts/scan_shift.py`, `scripts/clock_check.sh` | `tests/cases/spare_skip_cases.sh` |
+| Surviving control mutants 98, 99 and 109 change no output (SymbiYosys) | `tests/cases/mutant_proofs.sh` | a killed mutant, a time-out, an undecided proof |
+| The rebuilt 1.0 GDS equals release 1.0's, dates aside | `scripts/gds_digest.py` | `tests/cases/gds_digest_cases.sh` |
+| Hand-off views, trial top with antenna figures and derated models | `scripts/handoff_readback.py`, `scripts/trial_top.py` | `scripts/handoff_bad_inputs.sh` |
 
 ## Contents
 
 | Folder | Contents |
 | --- | --- |
 | `doc/` | specification, interface, design review, integration notes |
-| `rtl/` | SystemVerilog, one module a file |
+| `rtl/` | SystemVerilog of release 1.0, one module a file |
+| `eco/` | release 1.1: RTL and bench patches, the copy that applies them, the ECO stage and the spare cells |
 | `model/`, `tb/` | reference model and top-level testbench |
 | `constraints/` | one SDC a mode, with shared clock, port and crossing files |
 | `flow/` | ORFS configuration and the hooks for floorplan, grid, scan, tie cells, clock tree and placement |
 | `scripts/` | the project's own checks, hand-off views, placed timing, layout picture |
-| `tests/cases/` | bad inputs that each own check must fail on |
+| `tests/cases/` | bad inputs that each own check must fail on, and the mutant proofs |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `runs/` | table of runs, a record of each, and the sign-off figures |
