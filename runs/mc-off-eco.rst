@@ -103,3 +103,90 @@ shows the spare grid in green (``make final-picture``), and
 Not done by the stage: it buffers the cones' select nets only in the
 repair round, so every run needs one round. The antenna repair after the
 round's routing ran once.
+
+Sign-off of the 1.1 layout
+--------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` at commit 89e2385 then ran the
+sign-off command on this layout beside the own checks. Every own check
+passed: the floorplan checks (60.8% utilization after the ECO), the chain
+check (8,233 flip-flops in chains, 4 lockup latches, 100 spare flip-flops
+skipped, as listed in the spare table), the shift simulation through all
+eight chains, the four-state simulation, the clock check, the IR check,
+the March fault cases on the patched RTL and the 1.1 netlist, the spare
+cases, the mutant proofs (environment, 98, 99 and 109) and the digest of
+the rebuilt 1.0 GDS. The sign-off command passed 30 checks and failed one:
+
+::
+
+   ERROR faults       0 of 1 items passed, 3 s
+           error moved_start_cell: the fault's build failed, which is no catch ...:
+           frozen_moved_cell: ERROR no instance u_registers.no_prev_q
+
+The fault script looked the register up by its RTL name, but the layout
+names it ``u_registers.no_prev_q$_DFFE_PN1P_``, and a second error took
+the first row of the row list wrongly. With both fixed,
+``signoff run signoff/smar_mc_off.toml --only faults`` passed: the frozen
+check failed on the moved cell as it must. The whole run has not been
+repeated, so the layout is not yet signed off by one run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1 layout
+   * - Setup slack, slow corner
+     - +0.062 ns
+     - +0.057 ns
+   * - Hold slack, fast corner
+     - +0.050 ns
+     - +0.047 ns
+   * - Electrical
+     - 46 of 46
+     - 46 of 46
+   * - Clock pin slew, typical
+     - 103.5 ps
+     - 103.5 ps
+   * - clk insertion, slow and fast
+     - 2.693 ns, 1.206 ns
+     - 2.694 ns, 1.207 ns
+   * - clk skew, slow and fast
+     - 0.404 ns, 0.200 ns
+     - 0.405 ns, 0.200 ns
+   * - Stream port registers, slow
+     - 2.452 to 2.636 ns
+     - 2.462 to 2.639 ns
+   * - IR drop, own check (VDD, fast)
+     - 0.966% at 124.56 mW
+     - 0.966% at 124.62 mW
+   * - IR drop, sign-off
+     - 0.694%
+     - 0.694%
+   * - Power, workload, typical
+     - 71.09 mW
+     - 71.15 mW
+   * - Synthesised cells
+     - 49,482
+     - 49,600
+   * - Placed cells, cell area
+     - 53,953, 996,127 um2
+     - 55,510, 1,014,700 um2
+   * - Wire
+     - 3,271,386 um
+     - 3,304,190 um
+   * - Final netlist against RTL
+     - 9 of 27,688 points on random cycles
+     - 11 of 27,694 points on random cycles
+   * - Coverage, lines and branches
+     - 99.7%, 99.5%
+     - 99.71%, 99.52%
+   * - Mutants, all and control
+     - 30 of 30, 18 of 20
+     - 30 of 30, 17 of 20
+   * - DRC (extra rules included), LVS, antennas, routing
+     - clean
+     - clean
+
+The run wrote the main figures of ``smar-mc_off`` into
+``runs/signoff.csv``.

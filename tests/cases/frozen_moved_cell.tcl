@@ -7,15 +7,18 @@
 set odb build/flow/results/ihp-sg13g2/smar/mc_off/6_final.odb
 read_db $odb
 set block [ord::get_db_block]
-set inst [$block findInst u_registers.no_prev_q]
-if {$inst eq "NULL"} {
-  puts "frozen_moved_cell: ERROR no instance u_registers.no_prev_q"
+set inst ""
+foreach candidate [$block getInsts] {
+  if {[string match {u_registers.no_prev_q$*} [$candidate getName]]} { set inst $candidate }
+}
+if {$inst eq ""} {
+  puts "frozen_moved_cell: ERROR no register u_registers.no_prev_q"
   exit 1
 }
 
 # Move it one site to the east
 lassign [$inst getLocation] x y
-set site [[[$block getRows] 0] getSite]
+set site [[lindex [$block getRows] 0] getSite]
 $inst setLocation [expr {$x + [$site getWidth]}] $y
-puts "frozen_moved_cell: u_registers.no_prev_q moved from $x to [expr {$x + [$site getWidth]}]"
+puts "frozen_moved_cell: [$inst getName] moved from $x to [expr {$x + [$site getWidth]}]"
 write_db $odb
