@@ -37,7 +37,11 @@ configuration and hand-off additions are in place, and the figures in
 the release 1.1 table below come from `make mc_off` at commit 57d574e and
 then `make signoff SIGNOFF_FLAGS=--record` at commit 89e2385 in the same
 build, on the 1.0 layout rebuilt by the run above. Commit 89e2385 changes
-no input of the ECO stage. Still open: one uninterrupted `make signoff`
+no input of the ECO stage. In that run every own check passed, and the
+sign-off command passed 30 checks and failed faults only, because the
+moved-cell fault's script could not find its register; with the script
+fixed (commit 9e03bc3), `signoff run --only faults` passed
+(`runs/mc-off-eco.rst`). Still open: one uninterrupted `make signoff`
 from an empty build at the release commit, `signoff run
 signoff/smar_mc_off.toml --release`, and `make handoff` from that run.
 
