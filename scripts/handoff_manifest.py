@@ -15,6 +15,7 @@ KINDS = [
     ("smar_pg.v", "final netlist with VDD and VSS"),
     ("smar_pins.csv", "pin table from the abstract"),
     ("smar_scan_chains.csv", "chain order, from scan_in to scan_out"),
+    ("smar_spares.csv", "spare cells: name, cell, place and cluster"),
     ("smar_tap.txt", "TAP instructions and status bits, from the RTL"),
 ]
 
