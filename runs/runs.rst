@@ -243,3 +243,21 @@ placement parasitics, so those slacks are estimates.
      - 0
      - 0 (router)
      - 2,060 cells added, 504 removed, 0 moved
+   * - `Sign-off of the 1.1 layout <mc-off-eco.rst>`_
+     - 89e2385
+     - whole sign-off and own checks on the 1.1 layout
+     - +0.057
+     - 0
+     - +0.047
+     - 0
+     - 0 (router and kit deck)
+     - 1,014,700 um2 of cells; faults errored on its script, passed alone after the fix
+   * - `Trial hand-off of the 1.1 layout <handoff-1.1-trial.rst>`_
+     - 0891836
+     - hand-off views, read-back and trial top
+     - -
+     - -
+     - -
+     - 0
+     - 0 (trial top router and deck)
+     - 30 of 30 readers, 82 port paths within tolerance

@@ -166,7 +166,10 @@ Known weaknesses:
 - The spares take 1.64% of the cell area, over the plan's about 1%,
   because the plan's cluster at the plan's pitch cannot meet both.
 - Output hold timed through the hand-off models is 0.31 to 0.37 ns
-  optimistic; the other hand-off limits are in the release notes.
+  optimistic, and at the trial top the shift path from `scan_in[5]`
+  agrees with the netlist by 19.5 ps against a tolerance of 19.6 ps
+  (`runs/handoff-1.1-trial.rst`); the other hand-off limits are in the
+  release notes.
 
 ## Use
 
