@@ -82,6 +82,21 @@ one uninterrupted run from an empty build that a release needs.
      - 30 of 30, 17 of 20; survivors 98, 99 and 109 proved to change no
        output
 
+Limits of the 1.1 hand-off, which you must allow for:
+
+- Output hold timed through a model is 0.31 to 0.37 ns optimistic at the
+  slow corner, because the clock-to-output arcs hold only the late delay.
+  Time output hold with the netlist and parasitics.
+- The models' arcs are valid at the slew of the sign-off driving cell
+  (``sg13g2_buf_4``) and do not follow another input slew.
+- The derate of the wires is applied by scaling their resistance, which
+  also moves load slews (an SRAM hold check moved by 11 ps against
+  ``set_timing_derate`` on the block alone).
+- The trial top was timed at the slow corner only, without supplies or
+  TopMetal2, and its deck run covers the block only to 3 um inside its
+  edge. Its tightest path agreed within 0.1 ps of the tolerance.
+- The GDS holds no metal fill, and sign-off does not check density.
+
 Release 1.0
 -----------
 
