@@ -151,6 +151,7 @@ CHECKS_LANE_B = \
 	"SMAR_RTL=$(MC_OFF_SRC)/rtl SMAR_WORK=build/sim/mc_off/bist_fault tests/cases/bist_fault.sh rtl" \
 	"SMAR_WORK=build/sim/mc_off/bist_fault tests/cases/bist_fault.sh netlist $(MC_OFF)/6_final.v" \
 	"tests/cases/spare_skip_cases.sh $(MC_OFF)" \
+	"tests/cases/mc_off_cones.sh $(ECO)/1_2_yosys.v $(MC_OFF)/1_2_yosys.v build/mc_off/cones_cases" \
 	"SMAR_RTL=$(MC_OFF_SRC)/rtl SMAR_WORK=build/formal/mutants_mc_off tests/cases/mutant_proofs.sh"
 
 signoff: final

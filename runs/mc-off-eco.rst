@@ -190,3 +190,11 @@ repeated, so the layout is not yet signed off by one run.
 
 The run wrote the main figures of ``smar-mc_off`` into
 ``runs/signoff.csv``.
+
+The register proof of the stage, ``eco/cones.py changed``, was seen to
+fail on four bad inputs (``tests/cases/mc_off_cones.sh``, run on this
+build's netlists): a register of ``u_decision`` given another input
+("the change reaches u_decision.best_cost[0]"), an unmapped cell, a wrong
+list of new registers, and a 10 s time limit. The moved-cell and chain
+balance checks inside ``eco/mc_off.tcl`` and ``eco/repair.tcl`` have not
+been seen to fail on a bad input.

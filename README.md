@@ -187,7 +187,7 @@ the release 1.1 bench (`signoff run signoff/smar_mc_off.toml --only
 lock,design,bench` on the patched copy), the flow through placement with
 the scan chains, `signoff run --early` on the placed database, the
 floorplan check (`scripts/check_floorplan.tcl`) and the chain check
-(`scripts/check_chains.tcl`). It takes about 25 minutes on 15 cores.
+(`scripts/check_chains.tcl`). It took 23 minutes on 15 cores in a fresh clone at 1c781bf.
 
 `make signoff` signs off release 1.1. It builds the 1.0 layout to GDS from
 a clean checkout (about 55 minutes on 8 threads), runs the 1.0 timing ECO
@@ -227,6 +227,7 @@ measure. Each was seen to fail on a bad input from `tests/cases/`.
 | March test on a memory with a stuck read data bit, RTL and final netlist, status names exactly that macro | `tests/cases/bist_fault.sh` | its case that names a macro but injects nothing |
 | Spare cells skipped by the chain, shift and clock checks, counted against the spare table | `scripts/check_chains.tcl`, `scripts/scan_shift.py`, `scripts/clock_check.sh` | `tests/cases/spare_skip_cases.sh` |
 | Surviving control mutants 98, 99 and 109 change no output (SymbiYosys) | `tests/cases/mutant_proofs.sh` | a killed mutant, a time-out, an undecided proof |
+| Proof of the registers whose next state the ECO changes, none in the decision unit or sequencer | `eco/cones.py changed` | `tests/cases/mc_off_cones.sh` |
 | The rebuilt 1.0 GDS equals release 1.0's, dates aside | `scripts/gds_digest.py` | `tests/cases/gds_digest_cases.sh` |
 | Hand-off views, trial top with antenna figures and derated models | `scripts/handoff_readback.py`, `scripts/trial_top.py` | `scripts/handoff_bad_inputs.sh` |
 
