@@ -163,6 +163,9 @@ Known weaknesses:
   1.0 flow is frozen, so this stays.
 - The MC_OFF ECO copies synthesis output, whose select nets fan out to 32
   pins, so every run of the stage needs its repair round.
+- The checks inside the ECO stage that no start cell moved and that the
+  chains stay within 2% have not been seen to fail on a bad input; the
+  sign-off frozen check and the chain check stand behind them.
 - The spares take 1.64% of the cell area, over the plan's about 1%,
   because the plan's cluster at the plan's pitch cannot meet both.
 - Output hold timed through the hand-off models is 0.31 to 0.37 ns
