@@ -10,7 +10,7 @@ PLACED = $(RESULTS)/3_place.odb
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
 
-.PHONY: synth floorplan place cts grt route final eco mc_off-src mc_off mc_off-except handoff handoff-bad-inputs signoff signoff-1.0 mutant-proofs early check picture final-picture timing ci clean-flow
+.PHONY: synth floorplan place cts grt route final eco mc_off-src mc_off mc_off-except mc_off-cases handoff handoff-bad-inputs signoff signoff-1.0 mutant-proofs early check picture final-picture timing ci clean-flow
 
 # Flow stages. Each first drops the earliest result whose inputs changed,
 # and the flow then runs every stage from there on.
@@ -124,6 +124,10 @@ mc_off: eco
 	  echo "$$inputs" > $(FLOW_WORK)/hashes/mc_off; \
 	  eco/mc_off.sh $(ECO) $(MC_OFF) $(ORFS) FLOW_VARIANT=mc_off; \
 	fi
+
+# Bad inputs of the layout checks inside the MC_OFF stage
+mc_off-cases: eco
+	tests/cases/mc_off_layout_checks.sh $(ECO) $(MC_OFF) $(ORFS)
 
 # List the start cells that the ECO removed for the frozen check
 mc_off-except:

@@ -195,6 +195,24 @@ The register proof of the stage, ``eco/cones.py changed``, was seen to
 fail on four bad inputs (``tests/cases/mc_off_cones.sh``, run on this
 build's netlists): a register of ``u_decision`` given another input
 ("the change reaches u_decision.best_cost[0]"), an unmapped cell, a wrong
-list of new registers, and a 10 s time limit. The moved-cell and chain
-balance checks inside ``eco/mc_off.tcl`` and ``eco/repair.tcl`` have not
-been seen to fail on a bad input.
+list of new registers, and a 10 s time limit.
+
+The layout checks inside the stage were seen to fail later, by ``make
+mc_off-cases`` (``tests/cases/mc_off_layout_checks.sh``) on the same
+build at commit 4110b46 with the test added. It runs copies of
+``eco/mc_off.tcl`` and ``eco/repair.tcl`` up to the end of their checks,
+each with one line put in, and took 3 min 9 s:
+
+.. code-block:: text
+
+   mc_off_layout_checks: layout good: reaches the end of the checks, as it must
+   mc_off_layout_checks: layout moved: stops, as it must: Error: mc_off.tcl, 571 mc_off: 1 start cells moved
+   mc_off_layout_checks: layout gone: stops, as it must: Error: mc_off.tcl, 574 mc_off: 505 start cells are gone, 504 were removed
+   mc_off_layout_checks: layout chain: stops, as it must: Error: mc_off.tcl, 499 mc_off: chains from 1028 to 1056 differ by 2.72%, over 2%
+   mc_off_layout_checks: repair good: reaches the end of the checks, as it must
+   mc_off_layout_checks: repair moved: stops, as it must: Error: repair.tcl, 151 repair: 1 start cells moved
+
+Its first two tries were misses of the test itself and are kept as such:
+the ORFS command was lost inside the case procedure, so every case missed,
+and then the good case's pattern for a moved cell matched "fillers
+removed". The test is not part of ``make signoff``.

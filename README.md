@@ -163,9 +163,6 @@ Known weaknesses:
   1.0 flow is frozen, so this stays.
 - The MC_OFF ECO copies synthesis output, whose select nets fan out to 32
   pins, so every run of the stage needs its repair round.
-- The checks inside the ECO stage that no start cell moved and that the
-  chains stay within 2% have not been seen to fail on a bad input; the
-  sign-off frozen check and the chain check stand behind them.
 - The spares take 1.64% of the cell area, over the plan's about 1%,
   because the plan's cluster at the plan's pitch cannot meet both.
 - Output hold timed through the hand-off models is 0.31 to 0.37 ns
@@ -207,6 +204,7 @@ release 1.0 on the rebuilt 1.0 layout.
 | `make eco` | the timing ECO on the routed layout (`flow/eco_rounds.sh`, `flow/eco.tcl`), in rounds until the sign-off command's extraction meets slack and electrical, as the flow variant `eco`, which sign-off and the hand-off views read |
 | `make mc_off-src` | the 1.0 RTL, model, bench and design.json with the patches of `eco/` applied, in `build/mc_off/src` |
 | `make mc_off` | the MC_OFF ECO on the routed 1.0 layout (`eco/mc_off.sh`): patched synthesis, proof of the changed registers, their cones, new flip-flops in the chains and on clock leaves, spare cells, incremental routing and repair rounds judged on the sign-off command's extraction; reruns only when `eco/` or the 1.0 layout changed |
+| `make mc_off-cases` | the layout checks of the ECO stage and its repair round, each on its good input and on a moved, a lost and a chain-imbalance bad input |
 | `make mc_off-except` | writes the removed start cells of the ECO into `signoff/smar_mc_off.removed.toml` for the frozen check |
 | `make signoff` | release 1.1: the flow, both ECOs, the sign-off command and the own checks below |
 | `make signoff-1.0` | release 1.0: the flow, the timing ECO, `signoff run signoff/smar.toml` and the 1.0 own checks |
@@ -231,6 +229,7 @@ measure. Each was seen to fail on a bad input from `tests/cases/`.
 | Spare cells skipped by the chain, shift and clock checks, counted against the spare table | `scripts/check_chains.tcl`, `scripts/scan_shift.py`, `scripts/clock_check.sh` | `tests/cases/spare_skip_cases.sh` |
 | Surviving control mutants 98, 99 and 109 change no output (SymbiYosys) | `tests/cases/mutant_proofs.sh` | a killed mutant, a time-out, an undecided proof |
 | Proof of the registers whose next state the ECO changes, none in the decision unit or sequencer | `eco/cones.py changed` | `tests/cases/mc_off_cones.sh` |
+| No start cell moved or lost and chains within 2% inside the ECO stage and its repair rounds (`make mc_off-cases`, outside `make signoff`) | `eco/mc_off.tcl`, `eco/repair.tcl` | `tests/cases/mc_off_layout_checks.sh` |
 | The rebuilt 1.0 GDS equals release 1.0's, dates aside | `scripts/gds_digest.py` | `tests/cases/gds_digest_cases.sh` |
 | Hand-off views, trial top with antenna figures and derated models | `scripts/handoff_readback.py`, `scripts/trial_top.py` | `scripts/handoff_bad_inputs.sh` |
 
