@@ -477,54 +477,60 @@ commit, and the size and checksum of each file.
      - KLayout: one top cell ``smar``, box equal to the die, no TopMetal2,
        every pin labelled and drawn as the abstract gives it, no metal of
        another net where the abstract leaves a layer open
-     - Release 1.0 layout, flow and ECO of b795fad
+     - Release 1.1 layout, ``make signoff`` at 4110b46
    * - Netlists
      - ``smar.v``, ``smar_pg.v`` (with supplies)
      - The sign-off run, from the final database, antenna diodes included
      - OpenSTA, with each SPEF and SDC
-     - ``signoff run --release`` of the release 1.0 layout at 70ce81c
+     - ``signoff run --release`` of the release 1.1 layout at 4110b46
    * - Parasitics
      - ``smar_CORNER.spef`` for slow_1p08V_125C, typ_1p20V_25C and
        fast_1p32V_m40C
      - The sign-off run's extraction (slow with maximum RC, fast with
        minimum RC)
      - OpenSTA finds every driver that has a load annotated
-     - ``signoff run --release`` of the release 1.0 layout at 70ce81c
+     - ``signoff run --release`` of the release 1.1 layout at 4110b46
    * - Abstract
      - ``smar.lef``
      - ``write_abstract_lef`` and ``scripts/handoff_lef.py``
      - OpenROAD: size, class, pins on their edges and layers,
        obstructions on Metal1 to Metal5 and TopMetal1 clear of the pins
-     - ``make handoff`` at 70ce81c
+     - ``make handoff`` at 4110b46
    * - Constraints
      - ``smar_MODE_CORNER.sdc`` for each mode at slow_1p08V_125C and
        fast_1p32V_m40C
      - ``write_sdc`` after the mode's SDC is read as sign-off reads it
      - Plain OpenSTA with no environment, with the netlist and SPEF,
        gives sign-off's worst setup and hold slack
-     - ``make handoff`` at 70ce81c
+     - ``make handoff`` at 4110b46
    * - Timing models
      - ``smar_MODE_CORNER.lib``, the same ten
      - ``write_timing_model``, one corner a session, from the mode's
        hand-off SDC without its driving cells
      - OpenROAD links each as the cell ``smar`` and holds its ports to the
        abstract's; every delay is shorter at the fast corner
-     - ``make handoff`` at 70ce81c
+     - ``make handoff`` at 4110b46
    * - Pin table
      - ``smar_pins.csv``
      - ``scripts/handoff_lef.py``, from the abstract
      - With the abstract
-     - ``make handoff`` at 70ce81c
+     - ``make handoff`` at 4110b46
    * - Chain order
      - ``smar_scan_chains.csv``
      - ``scripts/handoff_chains.tcl``, walking the final database
      - Equal to the order that the scan shift simulation reads
-     - ``make handoff`` at 70ce81c
+     - ``make handoff`` at 4110b46
    * - TAP table
      - ``smar_tap.txt``
      - ``scripts/handoff_tap.py``, from the RTL and the netlist
      - Against the interface, section Test access port
-     - ``make handoff`` at 70ce81c
+     - ``make handoff`` at 4110b46
+   * - Spare table
+     - ``smar_spares.csv``
+     - The MC_OFF ECO stage (``eco/spares.tcl``)
+     - With the chain order, whose read-back leaves out exactly the
+       table's flip-flops
+     - ``make handoff`` at 4110b46
 
 From release 1.1 the timing models carry the block's 5% on-chip
 variation. ``write_timing_model`` leaves derates out, so each model is

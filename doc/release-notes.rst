@@ -1,8 +1,8 @@
 Samarinda-MAR release notes
 ===========================
 
-Release 1.1 (in preparation)
-----------------------------
+Release 1.1
+-----------
 
 Release 1.1 adds the register ``TUNE`` at 0x0B, whose bit MC_OFF makes
 every candidate of the next field the zero vector (Samarinda-MAR
@@ -19,10 +19,13 @@ abstract with DRC and antennas clean and times the models against the
 netlist and parasitics. The Samarinda-MAR integration guide describes
 each.
 
-Release 1.1 is not handed off yet. The figures below come from the ECO
-stage of ``make mc_off`` and ``make signoff`` on the rebuilt 1.0 layout
-(Samarinda-MAR run records, MC_OFF ECO on the 1.0 layout), not from the
-one uninterrupted run from an empty build that a release needs.
+Release 1.1 is the hand-off of the layout that ``make signoff`` built
+from an empty build at commit 4110b46 in one run, and whose whole sign-off
+run with ``--release`` ended in SIGNOFF PASS (Samarinda-MAR run records,
+Signed-off run for release 1.1). Its hand-off folder holds the views of
+release 1.0, with antenna figures in the abstract and derated models, and
+the spare table ``smar_spares.csv``, which lists each spare cell's name,
+cell, place and cluster.
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +33,7 @@ one uninterrupted run from an empty build that a release needs.
    * - Figure
      - Requirement
      - Release 1.0
-     - Release 1.1 layout
+     - Release 1.1
    * - Setup slack, slow corner
      - not negative
      - +0.062 ns
@@ -39,6 +42,14 @@ one uninterrupted run from an empty build that a release needs.
      - not negative
      - +0.050 ns
      - +0.047 ns
+   * - Power, workload, typical
+     - 
+     - 71.09 mW
+     - 71.15 mW
+   * - Cell area
+     - 
+     - 996,127 um2
+     - 1,014,700 um2
    * - Slew, capacitance, fanout
      - Liberty and SDC limits
      - 46 of 46
@@ -63,10 +74,14 @@ one uninterrupted run from an empty build that a release needs.
      - at most 2% a rail
      - 0.966% (VDD, fast)
      - 0.966% (VDD, fast, 124.62 mW)
-   * - Start cells moved, removed
+   * - Start cells moved, removed, resized
      - none moved
      - 
-     - 0 moved, 504 removed (the old cones)
+     - 0 moved, 504 removed (the old cones), 4 resized
+   * - Nets rerouted
+     - 
+     - 
+     - 2,778
    * - Cells added
      - 
      - 

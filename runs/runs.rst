@@ -261,3 +261,21 @@ placement parasitics, so those slacks are estimates.
      - 0
      - 0 (trial top router and deck)
      - 30 of 30 readers, 82 port paths within tolerance
+   * - `Clean make signoff for release 1.1 <release-1.1.rst>`_
+     - 4110b46
+     - 1.0 flow and ECO, MC_OFF ECO, whole sign-off and own checks, 2 h 47 min
+     - +0.057
+     - 0
+     - +0.047
+     - 0
+     - 0 (router and kit deck)
+     - 1,014,700 um2 of cells, 1.1 GDS digest equal to the run at 57d574e
+   * - `Release run and hand-off of 1.1 <release-1.1.rst>`_
+     - 4110b46
+     - ``signoff run --release`` (32 min), hand-off views, read-back and trial top
+     - +0.057
+     - 0
+     - +0.047
+     - 0
+     - 0 (router; trial top router and deck)
+     - SIGNOFF PASS, release yes; 30 of 30 readers, 82 port paths within tolerance

@@ -16,34 +16,31 @@ layout.
 
 ![Final layout](runs/final-layout.png)
 
-The picture shows the release 1.1 layout of the run in
-`runs/mc-off-eco.rst` (macros blue, cells orange, spare cells green),
-drawn by `make final-picture`. `runs/layout-1.0.png` shows release 1.0.
+The picture shows the release 1.1 layout (macros blue, cells orange,
+spare cells green), drawn by `make final-picture` from the ECO run of
+`runs/mc-off-eco.rst`, whose GDS has the digest of the release's
+(`runs/release-1.1.rst`). `runs/layout-1.0.png` shows release 1.0.
 
 ## Releases
 
-Release 1.0 is the current release: signed off and handed off from commit
-70ce81c (`runs/release-signoff.rst`, `doc/release-notes.rst`). `make
-signoff` (now `make signoff-1.0`) in a fresh clone of cffc0ae on an empty
-build rebuilt it in
-one uninterrupted run of 3 h 15 min, ending in SIGNOFF PASS and "the
-command and every own check passed" at exactly the figures of
-`runs/signoff.csv`, and its GDS equals the released one apart from date
-stamps (digest 9803ab89, `runs/rebuild-1.0.rst`). The 1.0 RTL, bench,
-constraints and flow are unchanged, so `make eco` still builds it.
+Release 1.1 is the current release, built from commit 4110b46
+(`runs/release-1.1.rst`, `doc/release-notes.rst`). `make signoff` in a
+fresh clone of 4110b46 on an empty build ran in one uninterrupted run of
+2 h 47 min: it rebuilt the 1.0 layout (GDS digest 9803ab89, equal to
+release 1.0's apart from date stamps), ran the MC_OFF ECO stage, and ended
+in "SIGNOFF PASS smar-mc_off: 32 passed" and "the command and every own
+check passed". `signoff run signoff/smar_mc_off.toml --release` on that
+layout and `make handoff` from that run followed in the same folder.
+Later commits add documents and the test `make mc_off-cases` only.
 
-Release 1.1 is not released yet. Its change, spares, ECO stage, sign-off
-configuration and hand-off additions are in place, and the figures in
-the release 1.1 table below come from `make mc_off` at commit 57d574e and
-then `make signoff SIGNOFF_FLAGS=--record` at commit 89e2385 in the same
-build, on the 1.0 layout rebuilt by the run above. Commit 89e2385 changes
-no input of the ECO stage. In that run every own check passed, and the
-sign-off command passed 30 checks and failed faults only, because the
-moved-cell fault's script could not find its register; with the script
-fixed (commit 9e03bc3), `signoff run --only faults` passed
-(`runs/mc-off-eco.rst`). Still open: one uninterrupted `make signoff`
-from an empty build at the release commit, `signoff run
-signoff/smar_mc_off.toml --release`, and `make handoff` from that run.
+Release 1.0 was signed off and handed off from commit 70ce81c
+(`runs/release-signoff.rst`). `make signoff` (now `make signoff-1.0`) in a
+fresh clone of cffc0ae on an empty build rebuilt it in one uninterrupted
+run of 3 h 15 min, ending in SIGNOFF PASS and "the command and every own
+check passed" at exactly the figures of `runs/signoff.csv`, and its GDS
+equals the released one apart from date stamps (digest 9803ab89,
+`runs/rebuild-1.0.rst`). The 1.0 RTL, bench, constraints and flow are
+unchanged, so `make eco` still builds it.
 
 ## Targets and results of release 1.0
 
@@ -90,9 +87,9 @@ of that layout (`doc/release-notes.rst`).
 
 ## Targets and results of release 1.1
 
-Figures of the 1.1 layout from `make mc_off` and `make signoff` on the
-rebuilt 1.0 layout (see Releases above, `runs/mc-off-eco.rst`); they are
-not yet from one uninterrupted run.
+Figures of the 1.1 layout from the uninterrupted `make signoff` at commit
+4110b46 (`runs/release-1.1.rst`). They equal those of the earlier ECO run
+at 57d574e (`runs/mc-off-eco.rst`), whose GDS has the same digest.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -105,6 +102,9 @@ not yet from one uninterrupted run.
 | Setup, slow corner, all modes | no negative slack | +0.057 ns | sign-off |
 | Hold, both corners, all modes | no negative slack | +0.047 ns | sign-off |
 | Slew, capacitance, fanout | Liberty and SDC limits | pass, 46 of 46 | sign-off |
+| Final netlist against RTL | proved or matched | pass (11 of 27,694 compare points on 20,000 random cycles, the rest proved) | sign-off |
+| DRC, LVS, antennas, routing | clean | clean (density not checked by sign-off) | sign-off |
+| Power, workload | | 71.15 mW typical | sign-off |
 | clk insertion | at most 3.0 ns | 2.694 ns slow, 1.207 ns fast | clock check |
 | clk skew | within 0.6 ns | 0.405 ns slow, 0.200 ns fast | clock check |
 | Stream port clock arrival | 2.4 to 3.0 ns | 2.462 to 2.639 ns | clock check |
@@ -133,21 +133,19 @@ sign-off check, the project's own checks with their bad inputs, coverage
 in CI, `make signoff-1.0`, the hand-off views and their notes, and the
 rebuild of 1.0 from committed files.
 
-Closed for release 1.1 so far: the specification and interface of `TUNE`
-and MC_OFF, design review rows 19 to 23, the RTL and bench patches in
-`eco/` with the bench, mutants and coverage on the patched copy, the ECO
-stage (`make mc_off`), the spare cells and the three own checks that skip
-them, `signoff/smar_mc_off.toml` with its frozen table, goals and
-moved-cell fault, proofs of the surviving control mutants 98, 99 and 109,
-antenna figures in the abstract, derated timing models and the trial top.
-`signoff/pending` does not exist, since nothing is listed as open.
+Closed for release 1.1: the specification and interface of `TUNE` and
+MC_OFF, design review rows 19 to 23, the RTL and bench patches in `eco/`
+with the bench, mutants and coverage on the patched copy, the ECO stage
+(`make mc_off`) with bad inputs for its register proof and its layout
+checks, the spare cells and the three own checks that skip them,
+`signoff/smar_mc_off.toml` with its frozen table, goals and moved-cell
+fault, proofs of the surviving control mutants 98, 99 and 109, antenna
+figures in the abstract, derated timing models, the trial top, one
+uninterrupted `make signoff` from an empty build, the release run and the
+hand-off (`runs/release-1.1.rst`). `signoff/pending` does not exist,
+since nothing is listed as open.
 
-Open:
-
-- Release 1.1 needs one uninterrupted `make signoff` from an empty build
-  at the release commit, then `signoff run signoff/smar_mc_off.toml
-  --release` and `make handoff` from that run, and its release notes then
-  move from "in preparation" to released.
+Open: nothing for release 1.1 beyond the weaknesses below.
 
 Known weaknesses:
 
