@@ -157,9 +157,11 @@ first, second = [index for index, row in enumerate(rows) if row[0] == "5"][:2]
 rows[first][6], rows[second][6] = rows[second][6], rows[first][6]
 csv.writer(open(sys.argv[2], "w", newline=""), lineterminator="\n").writerows(rows)
 EOF
+spares=""
+if [ -f "$handoff/smar_spares.csv" ]; then spares="--spares $handoff/smar_spares.csv"; fi
 expect chains_swapped "differ at bit" \
   "$python" scripts/handoff_chains_check.py --handoff "$work/swapped.csv" --netlist "$handoff/smar.v" \
-  --chains "$eco/scan_chains.txt"
+  --chains "$eco/scan_chains.txt" $spares
 
 # An interface document that gives the vector memories other status bits
 mkdir -p "$work/root/doc"
