@@ -31,7 +31,9 @@ release 1.0's apart from date stamps), ran the MC_OFF ECO stage, and ended
 in "SIGNOFF PASS smar-mc_off: 32 passed" and "the command and every own
 check passed". `signoff run signoff/smar_mc_off.toml --release` on that
 layout and `make handoff` from that run followed in the same folder.
-Later commits add documents and the test `make mc_off-cases` only.
+Later commits add only documents, the test `make mc_off-cases`, and a
+fix to the hand-off's bad-input test, none of them an input of the layout
+or the views.
 
 Release 1.0 was signed off and handed off from commit 70ce81c
 (`runs/release-signoff.rst`). `make signoff` (now `make signoff-1.0`) in a
