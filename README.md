@@ -187,7 +187,7 @@ the release 1.1 bench (`signoff run signoff/smar_mc_off.toml --only
 lock,design,bench` on the patched copy), the flow through placement with
 the scan chains, `signoff run --early` on the placed database, the
 floorplan check (`scripts/check_floorplan.tcl`) and the chain check
-(`scripts/check_chains.tcl`). It took 23 minutes on 15 cores in a fresh clone at 1c781bf.
+(`scripts/check_chains.tcl`). It took 23 minutes on 15 cores in a fresh clone at 09447c4.
 
 `make signoff` signs off release 1.1. It builds the 1.0 layout to GDS from
 a clean checkout (about 55 minutes on 8 threads), runs the 1.0 timing ECO
