@@ -163,9 +163,9 @@ Second review
      - Reading the BIST status went through Update-DR back to
        Run-Test/Idle, which started the March test again.
      - minor
-     - The test starts only on the first entry to Run-Test/Idle after
-       Update-IR has loaded RUNBIST, and the status is kept until RUNBIST
-       is loaded again.
+     - The test starts only at the first rising ``tck`` edge in
+       Run-Test/Idle after Update-IR has loaded RUNBIST, and the status is
+       kept until RUNBIST is loaded again.
      - ``test=bist``
    * - 15
      - A field with no previous field still loaded rows 0 and 1 from

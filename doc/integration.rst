@@ -282,8 +282,8 @@ After ``trst_n`` or Test-Logic-Reset the instruction is BYPASS.
    * - 1001
      - RUNBIST
      - status, 12 bits
-     - The March test starts on the first entry to Run-Test/Idle after
-       Update-IR
+     - The March test starts at the first rising ``tck`` edge in
+       Run-Test/Idle after Update-IR
    * - any other
      - BYPASS
      - bypass, 1 bit
@@ -313,7 +313,8 @@ Test modes
        its functional period. This is func with the BIST start and enable
        free, so that the entry to and exit from a March test are timed.
    * - bist
-     - Load RUNBIST and enter Run-Test/Idle with ``clk`` running. The test
+     - Load RUNBIST, enter Run-Test/Idle and give at least one rising
+       ``tck`` edge there, with ``clk`` running. The test
        takes 2,572 ``clk`` cycles (Samarinda-MAR interface, Memory
        BIST). Read the 12-bit status with a data scan until done is 1,
        then assert ``rst_n``.
@@ -429,7 +430,9 @@ field after a write of 1 to NO_PREV) takes no ``ref_*`` and no ``vin_*``
 beats. The arbiter must skip both fetches for such a field, because any
 beat that it offers would be taken as the first beat of the next field.
 The block gives no sign of NO_PREV at its ports, so the software that sets
-it must also tell the arbiter.
+it must also tell the arbiter. Write NO_PREV, and wait for its
+acknowledge, before the arbiter offers the first ``cur_*`` beat of the
+field that it is for.
 
 You can offer every stream at any time, because the block never takes a
 beat that it cannot store. Do not rely on how far ahead it takes them. A

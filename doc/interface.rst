@@ -169,7 +169,8 @@ The register port uses a four-phase handshake on ``cfg_clk``.
    write, ``cfg_wdata``, and holds them until it sees ``cfg_ack`` high.
 2. The block performs the access in the ``clk`` domain and raises
    ``cfg_ack``. For a read, ``cfg_rdata`` is valid while ``cfg_ack`` is
-   high. Outside that time ``cfg_rdata`` is 0.
+   high. At every other time, a write's acknowledge included,
+   ``cfg_rdata`` is 0.
 3. The master drops ``cfg_req``.
 4. The block drops ``cfg_ack``. The master may raise the next request in
    the cycle after it sees ``cfg_ack`` low.
@@ -294,11 +295,13 @@ Bits not listed read as 0 and ignore writes.
 Field start and register timing
    A field starts in the cycle in which its first ``cur_*`` beat moves.
    The block takes that beat only after the last ``out_*`` beat of the
-   previous field has moved, so two fields never overlap. At the start
-   the block takes its own copy of ``FIELD``, NO_PREV, MC_OFF, CNR_OFF,
-   ``PENALTY``, ``GLOBAL`` and the weights, and uses it for the whole field. The
-   ``ref_*`` and ``vin_*`` beats of a field are taken only after it has
-   started. A write that reaches the ``clk`` domain before a field starts
+   previous field has moved, so two fields never overlap on ``out_*``. Up
+   to two ``vout_*`` beats of the previous field can still wait when the
+   next field starts. At the start the block takes its own copy of
+   ``FIELD``, NO_PREV, MC_OFF, CNR_OFF, ``PENALTY``, ``GLOBAL`` and the
+   weights, and uses it for the whole field. The ``ref_*`` and ``vin_*``
+   beats of a field are taken only in cycles after the one in which it
+   starts. A write that reaches the ``clk`` domain before a field starts
    applies to that field, and a later one to the next field. A write that
    completes while a field runs is read back at once and never changes the
    field in progress. Where a write and a field start meet in the same
@@ -356,8 +359,8 @@ Test access port
 The TAP follows IEEE 1149.1 and has no boundary register, because the
 chip's TAP owns the boundary. The instruction register is 4 bits and
 Capture-IR loads 0001. ``tdo`` is driven on the falling edge of ``tck``
-and is 0 outside Shift-IR and Shift-DR. Registers shift least significant
-bit first.
+and is 0 outside Shift-IR and Shift-DR. ``trst_n`` sets ``tdo`` to 0 at
+once. Registers shift least significant bit first.
 
 .. list-table::
    :header-rows: 1
@@ -378,8 +381,8 @@ bit first.
    * - 1001
      - RUNBIST
      - status, 12 bits
-     - starts the March test on the first entry to Run-Test/Idle after
-       Update-IR. Capture-DR loads the status.
+     - starts the March test at the first rising ``tck`` edge in
+       Run-Test/Idle after Update-IR. Capture-DR loads the status.
    * - others
      - BYPASS
      - bypass, 1 bit
@@ -398,25 +401,28 @@ BYPASS, so it never selects SCAN.
 Memory BIST
 -----------
 
-RUNBIST starts the March test once, on the first entry to Run-Test/Idle
-after Update-IR has loaded RUNBIST. Leaving Run-Test/Idle and entering it
-again, for example to read the status, does not start it again. Only a
-new Update-IR with RUNBIST arms the next start.
+RUNBIST starts the March test once, at the first rising ``tck`` edge in
+Run-Test/Idle after Update-IR has loaded RUNBIST. Leaving Run-Test/Idle
+and entering it again, for example to read the status, does not start it
+again. Only a new Update-IR with RUNBIST arms the next start.
 
 When the test starts, the datapath stops every macro access at the next
-edge, and the BIST controller clears the status and runs March C- on
-all eleven macros at once: 10 operations a word over 256 addresses.
-Beats already in the output buffers (up to two on
-``out_*`` and two on ``vout_*``) are still offered, and no further beat
-moves on any stream until ``rst_n``, except that a winner already in the
-decision pipeline can still add one vector to ``vout_*``. The controller
-then sets done and the fail bits. The status is kept until the next test
-starts or ``rst_n`` is asserted, so a status read between the Update-IR
-that loads RUNBIST again and the next entry to Run-Test/Idle still shows
-the previous result. A start that arrives while a test runs is ignored.
-``rst_n`` during a test stops it at once, and because that reset is
-asynchronous the macros' rule on accesses around a ``BIST_EN`` change
-cannot hold then. The memory contents are lost in any case.
+edge, and the BIST controller clears the status and runs March C- on all
+eleven macros at once: 10 operations a word over 256 addresses. No input
+beat moves after the fourth rising ``clk`` edge that follows the start's
+``tck`` edge. Beats already in the output buffers (up to two on ``out_*``
+and two on ``vout_*``) are still offered, and no further beat moves on any
+stream until ``rst_n``, except that a winner already in the decision
+pipeline can still add one vector to ``vout_*``. The controller then sets
+done and the fail bits. The status is kept until the next test starts or
+``rst_n`` is asserted, so a status read between the Update-IR that loads
+RUNBIST again and the next entry to Run-Test/Idle still shows the previous
+result. A start that arrives while a test runs is ignored. A start whose
+``tck`` edge comes while ``rst_n`` is asserted, or before the third rising
+``clk`` edge after its release, is ignored. ``rst_n`` during a test stops
+it at once, and because that reset is asynchronous the macros' rule on
+accesses around a ``BIST_EN`` change cannot hold then. The memory contents
+are lost in any case.
 
 The test length is fixed. The start is taken at the first rising ``tck``
 edge in Run-Test/Idle with RUNBIST loaded. With the datapath running, done

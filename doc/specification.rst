@@ -348,7 +348,8 @@ registered next to the macro pins and nothing else is done in that cycle.
      - First read data of the L candidate
 
 The ``LOOP`` register records the longest loop seen. With streams that
-never stall, a block takes 87 cycles.
+never stall, a block takes 87 cycles inside a row, and each row change
+adds 6 cycles.
 
 Current buffer and blend
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -566,11 +567,11 @@ the L candidate of block x. With ``cur_*`` never stalling, the 16 beats
 of block x+1 arrive early in the same period, so two current buffers
 would let block x+1 overwrite block x-1 before its blend.
 
-The blend takes 64 / ``BLEND_LANES`` cycles (32 at two lanes, 8 at
-eight), well inside the period, and the next compensated read comes one
-period later, so one compensated block buffer is enough. Only an
-``out_*`` stall can hold the blend longer, and the compensated read then
-waits after the decision loop has ended.
+The blend takes 64 / min(``BLEND_LANES``, 4) cycles, rounded up (32 at two
+lanes, 16 from four lanes on), well inside the period, and the next
+compensated read comes one period later, so one compensated block buffer
+is enough. Only an ``out_*`` stall can hold the blend longer, and the
+compensated read then waits after the decision loop has ended.
 
 Each block adds one winner to the ``vout_*`` buffer, so a ``vout_ready``
 stall fills its five places in five blocks, about 680 cycles at the

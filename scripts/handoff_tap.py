@@ -166,7 +166,7 @@ def write_table(tap, fail_bits, path, netlist):
         name = named[value]
         if name == tap["status"]:
             row = ("status", tap["status_length"], "done and fail bits",
-                   "March test starts on the first entry to Run-Test/Idle after Update-IR")
+                   "March test starts at the first rising tck edge in Run-Test/Idle after Update-IR")
         elif name == tap["scan"]:
             row = ("bypass", 1, "0", "test_mode 1 from Update-IR until another instruction or reset")
         else:

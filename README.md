@@ -155,6 +155,14 @@ release 1.1.
 
 Open: nothing for release 1.1 beyond the weaknesses below.
 
+Closed for the documents of both releases: the interface, the
+integration guide, the specification and design review row 14 now state
+the RUNBIST start edge, when the streams stop for a March test, a start
+that meets `rst_n`, `cfg_rdata` on a write, `tdo` at `trst_n`, the field
+start cycle and overlap on `vout_*`, when NO_PREV must be written, the
+block period at row changes and the blend time above four lanes. The TAP
+table of the hand-off states the same start edge.
+
 Closed for release 1.2 (figures from the runs named in each record): the
 specification and interface of CNR_OFF, design review rows 24 to 26, the
 forcing point chosen from the 1.1 timing (`runs/cnr-off-point.rst`), the
